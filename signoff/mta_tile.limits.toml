@@ -1,0 +1,26 @@
+# Helmsley-MTA tile: the specification's limits for one hardened tile.
+kind = "block"
+kit = "asap7"
+
+# About 25,000 placed cells planned for each tile; the ceiling is twice that.
+cells = 50000
+
+[limits]
+# 3% static drop per rail in all, of which the tile takes 0.5% and the top 2.5%.
+ir_drop_pct = 0.5
+
+[routing]
+top_layer = "M6"
+top_supply_layer = "M6"
+
+[[timing.clock]]
+name = ["clk"]
+modes = ["func"]
+period_ns = 0.937
+uncertainty_ns = [0.008, 0.028]
+
+[[timing.clock]]
+name = ["*"]
+modes = ["shift"]
+period_ns = 10.0
+uncertainty_ns = [0.008, 0.028]
