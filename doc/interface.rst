@@ -9,14 +9,14 @@ appears. This page gives what a testbench needs to check the block from its pins
 Clocks and resets
 -----------------
 
-============== ========= =========================================================
-Port           Direction Description
-============== ========= =========================================================
-``clk``        in        Core clock, 937 ps (1.067 GHz) in the functional mode
-``rst_n``      in        Core reset, active low, asynchronous to ``clk``
-``ring_clk``   in        Ring clock, 10 ns, asynchronous to ``clk``
-``ring_rst_n`` in        Ring reset, active low, asynchronous to ``ring_clk``
-============== ========= =========================================================
+============== ============ =========================================================
+Port           Direction    Description
+============== ============ =========================================================
+``clk``        in           Core clock, 937 ps (1.067 GHz) in the functional mode
+``rst_n``      in           Core reset, active low, asynchronous to ``clk``
+``ring_clk``   in           Ring clock, 10 ns, asynchronous to ``clk``
+``ring_rst_n`` in           Ring reset, active low, asynchronous to ``ring_clk``
+============== ============ =========================================================
 
 Both resets must stay low for at least four cycles of their own clock with that
 clock running. Each reset acts only on its own domain.
@@ -54,8 +54,10 @@ them while it is itself in reset.
 Ring reset
 ~~~~~~~~~~
 
-``ring_rst_n`` is synchronized into ``ring_clk`` the same way. While it is low,
-``ring_out`` is held idle (all zeros) and ``ring_in`` is ignored. A ring reset
+``ring_rst_n`` is synchronized into ``ring_clk`` the same way, with its own port
+gate. From the first ``ring_clk`` edge after ``ring_rst_n`` falls until the
+endpoint leaves reset, ``ring_out`` is held idle (all zeros) and ``ring_in`` is
+ignored. A ring reset
 alone returns the ring-domain registers to their reset values, cancels an access
 that is waiting on the core, and leaves core traffic running. The core then
 receives the reset values of the power controls within 16 ``clk`` cycles of the
@@ -68,15 +70,15 @@ The issue port is on the west edge and uses ``clk``. An op is accepted on a
 rising edge of ``clk`` at which ``issue_valid`` and ``issue_ready`` are both high.
 ``issue_ready`` does not depend on ``issue_valid`` in the same cycle.
 
-=================== ========= ==============================================
-Port                Direction Description
-=================== ========= ==============================================
-``issue_valid``     in        An op is offered
-``issue_ready``     out       The block can take an op at the next edge
-``issue_op``        in [63:0] The op, encoded below
-``issue_row_data``  in [255:0] Row vector (group i in bits 32i+31 to 32i)
-``issue_col_data``  in [255:0] Column vector (group j in bits 32j+31 to 32j)
-=================== ========= ==============================================
+=================== ============ ==============================================
+Port                Direction    Description
+=================== ============ ==============================================
+``issue_valid``     in           An op is offered
+``issue_ready``     out          The block can take an op at the next edge
+``issue_op``        in [63:0]    The op, encoded below
+``issue_row_data``  in [255:0]   Row vector (group i in bits 32i+31 to 32i)
+``issue_col_data``  in [255:0]   Column vector (group j in bits 32j+31 to 32j)
+=================== ============ ==============================================
 
 Op encoding
 ~~~~~~~~~~~
@@ -136,13 +138,13 @@ come back in the order in which their reads were accepted, one for each op with
 ``result_data`` holds still while ``result_valid`` is high and the slice has not
 been taken.
 
-================= ========== ============================================
-Port              Direction  Description
-================= ========== ============================================
-``result_valid``  out        A slice is offered
-``result_ready``  in         The register file takes it at the next edge
-``result_data``   out [255:0] Element j in bits 32j+31 to 32j
-================= ========== ============================================
+================= ============ ============================================
+Port              Direction    Description
+================= ============ ============================================
+``result_valid``  out          A slice is offered
+``result_ready``  in           The register file takes it at the next edge
+``result_data``   out [255:0]  Element j in bits 32j+31 to 32j
+================= ============ ============================================
 
 Ordering and hazards
 --------------------
@@ -192,12 +194,12 @@ Register ring
 The ring is a chain of stations on ``ring_clk``. Each station registers
 ``ring_out``, so a flit takes one ``ring_clk`` cycle through it.
 
-============== ========== ==================================
-Port           Direction  Description
-============== ========== ==================================
-``ring_in``    in [47:0]  Flit from the previous station
-``ring_out``   out [47:0] Flit to the next station
-============== ========== ==================================
+============== ============ ==================================
+Port           Direction    Description
+============== ============ ==================================
+``ring_in``    in [47:0]    Flit from the previous station
+``ring_out``   out [47:0]   Flit to the next station
+============== ============ ==================================
 
 ======= ============ =========================================================
 Bits    Field        Meaning
@@ -225,32 +227,37 @@ with ``hops`` less one. A request with ``hops`` of 0 is for this station:
   with ``data`` 0 and ``error`` set, so no access waits on a domain in reset.
 - Any request while an earlier core-domain access is still waiting is answered in
   the same slot with ``data`` 0 and ``error`` set.
+- A core-domain access that is waiting when a core reset begins is answered
+  with ``data`` 0 and ``error`` set once the endpoint sees ``core_in_reset``, or
+  normally if the core answered first. A write that was waiting may or may not
+  have landed, and is cleared by the reset in any case.
 
 Registers
 ~~~~~~~~~
 
-============ ============== ====== ======== ==============================================
-Address      Name           Domain Access   Contents
-============ ============== ====== ======== ==============================================
-0x00         ``ID``         ring   RO       0x4D544131
-0x01         ``POWER_CTRL`` ring   RW       [0] ``idle_gate_en`` (reset 1), [1]
-                                            ``clock_gate_override`` (reset 0), [3:2]
-                                            ``throttle`` (reset 0); other bits read 0
-0x02         ``RING_STATUS`` ring  RO       [0] ``core_in_reset``, [1] ``controls_pending``
-0x10         ``STATUS``     core   RO       [7:0] operand queue level, [15:8] result queue
-                                            level (each 0 to 128), [16] ``busy``,
-                                            [17] ``reserved_op``, [18] ``unsupported_read``
-0x11         ``ERROR``      core   RW1C     [0] ``reserved_op``, [1] ``unsupported_read``;
-                                            writing 1 clears a flag
-0x12         ``EVT_OPS``    core   RW       Ops accepted at the issue port
-0x13         ``EVT_MOPA``   core   RW       ``MOPA`` ops dispatched
-0x14         ``EVT_STALLS`` core   RW       Cycles with an op at the queue head that was not
-                                            dispatched
-0x15         ``EVT_BACKPRESSURE`` core RW   Cycles with ``result_valid`` high and
-                                            ``result_ready`` low
-0x16         ``EVT_DROPPED`` core  RW       Reserved ops dropped
-other        --             --     --       Error response
-============ ============== ====== ======== ==============================================
+======= ==================== ====== ====== ===============================================
+Address Name                 Domain Access Contents
+======= ==================== ====== ====== ===============================================
+0x00    ``ID``               ring   RO     0x4D544131
+0x01    ``POWER_CTRL``       ring   RW     [0] ``idle_gate_en`` (reset 1),
+                                           [1] ``clock_gate_override`` (reset 0),
+                                           [3:2] ``throttle`` (reset 0), other bits 0
+0x02    ``RING_STATUS``      ring   RO     [0] ``core_in_reset``, [1] ``controls_pending``
+0x10    ``STATUS``           core   RO     [7:0] operand queue level (0 to 128),
+                                           [15:8] result queue level (0 to 128),
+                                           [16] ``busy``, [17] ``reserved_op``,
+                                           [18] ``unsupported_read``
+0x11    ``ERROR``            core   RW1C   [0] ``reserved_op``, [1] ``unsupported_read``
+                                           (writing 1 clears a flag)
+0x12    ``EVT_OPS``          core   RW     Ops accepted at the issue port
+0x13    ``EVT_MOPA``         core   RW     ``MOPA`` ops dispatched
+0x14    ``EVT_STALLS``       core   RW     Cycles with an op at the queue head that was
+                                           not dispatched
+0x15    ``EVT_BACKPRESSURE`` core   RW     Cycles with ``result_valid`` high and
+                                           ``result_ready`` low
+0x16    ``EVT_DROPPED``      core   RW     Reserved ops dropped
+other   --                   --     --     Error response
+======= ==================== ====== ====== ===============================================
 
 Counters are 32 bits and wrap. A write sets a counter to the data written. The
 counters, ``STATUS`` and ``ERROR`` are cleared by a core reset and kept through a
@@ -283,13 +290,13 @@ until the reset values arrive.
 Scan
 ----
 
-=============== ========== ===============================================
-Port            Direction  Description
-=============== ========== ===============================================
-``scan_en``     in         Shift when high; 0 in the functional mode
-``scan_in``     in [10:0]  Chain inputs
-``scan_out``    out [10:0] Chain outputs
-=============== ========== ===============================================
+=============== ============ ===============================================
+Port            Direction    Description
+=============== ============ ===============================================
+``scan_en``     in           Shift when high; 0 in the functional mode
+``scan_in``     in [10:0]    Chain inputs
+``scan_out``    out [10:0]   Chain outputs
+=============== ============ ===============================================
 
 Chains 0 to 3 run down tile column 0 (tiles r0 to r3), chains 4 to 7 down tile
 column 1, chains 8 and 9 through the top's ``clk`` registers and chain 10
@@ -304,27 +311,27 @@ Tile ports
 ``mta_tile`` holds element rows 2r and 2r+1 and element columns 4c to 4c+3 of
 tile (r, c). Its ports connect only to the top and to its neighbours.
 
-================ ========== ==========================================================
-Port             Direction  Description
-================ ========== ==========================================================
-``clk``          in         Array clock (after the top's idle gate)
-``sync_rst_n``   in         Synchronous reset from the top, one register per tile
-``row_in_data``  in [63:0]  Row bus data, rows 2r (bits 31:0) and 2r+1 (bits 63:32)
-``row_in_en``    in [1:0]   Row enables
-``row_out_data`` out [63:0] Registered copy to the east neighbour
-``row_out_en``   out [1:0]  Registered copy to the east neighbour
-``col_in_data``  in [127:0] Column bus data, column 4c+k in bits 32k+31 to 32k
-``col_in_en``    in [3:0]   Column enables
-``col_in_ctrl``  in [7:0]   Op control word
-``col_out_data`` out [127:0] Registered copy to the south neighbour
-``col_out_en``   out [3:0]  Registered copy to the south neighbour
-``col_out_ctrl`` out [7:0]  Registered copy to the south neighbour
-``rd_in``        in [127:0] Read chain from the north neighbour (tied low in tile row 0)
-``rd_out``       out [127:0] Read chain to the south neighbour
-``scan_en``      in         Scan shift
-``scan_in``      in [3:0]   Chain inputs
-``scan_out``     out [3:0]  Chain outputs (tied low in the RTL)
-================ ========== ==========================================================
+================ ============ ==========================================================
+Port             Direction    Description
+================ ============ ==========================================================
+``clk``          in           Array clock (after the top's idle gate)
+``sync_rst_n``   in           Synchronous reset from the top, one register per tile
+``row_in_data``  in [63:0]    Row bus data, rows 2r (bits 31:0) and 2r+1 (bits 63:32)
+``row_in_en``    in [1:0]     Row enables
+``row_out_data`` out [63:0]   Registered copy to the east neighbour
+``row_out_en``   out [1:0]    Registered copy to the east neighbour
+``col_in_data``  in [127:0]   Column bus data, column 4c+k in bits 32k+31 to 32k
+``col_in_en``    in [3:0]     Column enables
+``col_in_ctrl``  in [7:0]     Op control word
+``col_out_data`` out [127:0]  Registered copy to the south neighbour
+``col_out_en``   out [3:0]    Registered copy to the south neighbour
+``col_out_ctrl`` out [7:0]    Registered copy to the south neighbour
+``rd_in``        in [127:0]   Read chain from the north neighbour (tied low in tile row 0)
+``rd_out``       out [127:0]  Read chain to the south neighbour
+``scan_en``      in           Scan shift
+``scan_in``      in [3:0]     Chain inputs
+``scan_out``     out [3:0]    Chain outputs (tied low in the RTL)
+================ ============ ==========================================================
 
 =========== ============ ==================================================
 Bits        Field        Meaning

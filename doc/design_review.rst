@@ -1,0 +1,201 @@
+Design review
+=============
+
+Before design work started, the plan of the block was checked by working
+concrete cases through it step by step: area and pin counts against the
+floorplan, timing budgets across boundaries and corners, the clock and power
+plans, and the design's own hazards. Each finding below was shown with a
+failing case, and the plan was then fixed. R1 to R13 came from the first pass.
+S1 to S3 came from a second pass over the reset and power-control rules, and
+their fixes are part of :doc:`interface`. The fixes are written into
+:doc:`spec`.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 5 35 8 30 22
+
+   * - No.
+     - Failing case
+     - Severity
+     - Fix
+     - Covered by
+   * - R1
+     - The bus valid and enable flops were gated by their own incoming bit, so
+       they could not load 0. An outer product with ``rmask`` 0xFF followed by
+       one with 0x01 left rows 1 to 7 enabled with the old row data, and one
+       outer product followed by ten idle cycles turned an element of 4 into 44.
+     - Serious
+     - Only the 32 data bits of a bus are gated, by their incoming enable. The
+       valid bit, the enables and the control word are clocked every cycle and
+       cleared by ``sync_rst_n``. A gate in front of a register with a reset
+       value opens during reset.
+     - Bench run ``review``: full masks, then ``rmask`` 0x01, then ten idle
+       cycles, then a read of each row. Bench run ``random``.
+   * - R2
+     - The accumulator gate and write condition had no op-kind term. A
+       ``READ_H`` of row 0 with a full column mask and non-zero vector fields,
+       after an outer product that left 4, returned 4 and wrote 8 back, so a
+       second read returned 8.
+     - Serious
+     - An element is written only when the op writes (outer product, slice
+       write, zero), its ZA tile matches and both enables are set.
+     - Bench run ``review``: repeated reads of one slice with random vector
+       fields return the same value.
+   * - R3
+     - A core reset in mid-traffic. ``issue_ready`` and ``result_valid`` came
+       from synchronously reset flops, so on the edge at which reset took hold
+       an op could be accepted and lost, or a slice handed out from a queue
+       being emptied. At power-up, before the clock ran, both were unknown.
+     - Serious
+     - Both outputs were gated by the reset synchronizer's output, which clears
+       asynchronously, and ``ring_out`` was held idle the same way. S1 replaces
+       this gating and narrows the power-up clause.
+     - Bench run ``reset_core``. Four-state reset simulation.
+   * - R4
+     - ``MULTS_PER_CELL`` = 2. An outer product dispatched at cycle d and a zero
+       of another ZA tile at d+1. The zero overwrote the bus registers that the
+       second pass needed, so ZA tile 0 kept half of each dot product, and a
+       read at d+2 sampled before the second pass landed.
+     - Serious
+     - At 2 an outer product takes two dispatch slots, the second with the
+       ``pass`` bit in the control word, and the scoreboard records both beats
+       as writes.
+     - The separate ``MULTS_PER_CELL`` = 2 bench, with the random op mix.
+   * - R5
+     - With a die about 248 x 297 um, the keep-out's lower edge at 252 um caps
+       the array's top edge. The 210 um array and a row of upright SRAMs
+       (46.8 um) in both the north and the south strip need 304 um of height.
+       Turning the SRAMs by 90 degrees would lay their M4 pins and supply
+       stripes across M4's direction.
+     - Serious
+     - The op SRAMs moved to the north strip (four upright SRAMs), the result
+       SRAMs to the south end of the west strip, and the south strip keeps
+       logic and pins only (about 30 um). The array's top edge sits below the
+       keep-out, and the column feeder continues in the gap. SRAMs stand
+       upright only.
+     - First floorplan run: macro placement legal, keep-out clear, picture in
+       the run record.
+   * - R6
+     - Hold at the SRAM inputs. The SRAMs need 50 ps of hold at every corner,
+       and a flop gives 31 to 35 ps of clock-to-QN at FF. Two to five buffers
+       on each of the 1,728 switching SRAM inputs come to 250 to 630 um2,
+       against an 8% allowance of about 264 um2 for the whole top.
+     - Serious
+     - Each SRAM is clocked about 40 ps ahead of the flops that feed it, on its
+       own branch inside the skew window. Write paths keep about 600 ps of
+       setup slack.
+     - Hold buffer area script at the top after the first routed run. SRAM
+       clock arrivals in the flat timing run.
+   * - R7
+     - The cell gave slice writes priority over an accumulate in the same
+       stage-2 cycle. Each stage holds one op, so the two cannot meet, and the
+       mux would be dead logic with surviving mutants.
+     - Minor
+     - The priority was dropped. All writes land in stage 2 in program order.
+     - Sign-off mutants.
+   * - R8
+     - A core reset lands while an outer product is in tile rows 0 and 1 but
+       still in the feeder for rows 2 and 3. Element rows 0 to 3 are updated
+       and rows 4 to 7 are not.
+     - Minor
+     - No logic is added. The specification states that each ZA tile is
+       undefined after a core reset until it is zeroed or written.
+     - Bench run ``reset_core``: core reset in mid-traffic, then zero and
+       check.
+   * - R9
+     - ``READ_V`` is not supported. Dropping it returns no slice, and with no
+       tag on the result port each later slice goes to the wrong destination.
+     - Minor
+     - Each kind with ``kind[3]`` set returns exactly one slice. An unsupported
+       read returns zeros and sets ``unsupported_read``.
+     - Bench run ``review``: reserved and unsupported ops mixed into traffic.
+       Bench run ``random``.
+   * - R10
+     - M7 is vertical and M8/M9 carry power, so no top wire runs east over a
+       tile, and tile clock pins on the west edge could not be reached. Tiles
+       in different columns share only the root, and 5% OCV on about 275 ps of
+       unshared tree adds about 27 ps at FF, so a 45 to 50 ps hop between tiles
+       missed hold by 10 to 15 ps.
+     - Minor
+     - The tile clock pin moved to the middle of the north edge and is driven
+       down each tile column over M7 from the north and south strips. Each
+       tile input carries a delay cell inside the tile, set by the tile's
+       minimum input delay.
+     - Flat timing run at FF, with the tile-to-tile paths reported apart.
+   * - R11
+     - One ICGx1 on a 32-bit accumulator group (about 19 fF) gives about 143 ps
+       of clock slew at TT against the 60 ps limit, and the kit bars resizing
+       ICG cells.
+     - Minor
+     - The clock gate wrapper uses ICGx5, and the tree builder may place
+       buffers below a gate that still exceeds the limit.
+     - Sign-off clocks check at the tile.
+   * - R12
+     - 2,800 um2 of cells in a 98 x 49 um tile is already 58.3% before taps and
+       hold repair, which add about 70 um2.
+     - Minor
+     - The tile is first sized at 100 x 49.68 um (57.8%). The real outline
+       comes from the first synthesis.
+     - Utilization script at the tile.
+   * - R13
+     - The M8/M9 mesh covered the whole die, keep-out included. At about
+       1.7 W/mm2 in the west strip, an M9 mesh fed at realistic points dropped
+       1.3 to 2.7% against the 2% then given to the top.
+     - Minor
+     - The mesh is cut out of the keep-out. The IR limit is shared 0.5% to the
+       tile and 2.5% to the top, and the top is fed at the cluster grid's
+       points on M9.
+     - Sign-off ir at both levels.
+   * - S1
+     - With R3's fix, a core reset dropped ``issue_ready`` and ``result_valid``
+       asynchronously, between ``clk`` edges, into an issuer still running on
+       ``clk``. A transfer could be seen by one side and not the other, or the
+       issuer's flops could go metastable.
+     - Serious
+     - The ports are gated by the port gate, a register after the reset
+       synchronizer, so they change only on ``clk`` edges, and the logic behind
+       them resets one edge later. Before ``clk`` has run two edges under
+       reset both outputs are unknown, so the issuer must ignore them while it
+       is itself in reset.
+     - Bench run ``reset_core``: reset between edges with ``issue_valid`` and
+       ``result_ready`` high, and an op in the first cycle that
+       ``issue_ready`` is high. Four-state reset simulation.
+   * - S2
+     - The top's IR analysis left out the current of the eight tiles, which
+       flows through the top's M8/M9 mesh into the tiles' M6 pins. A mesh sized
+       for the top alone would pass and then drop more in use.
+     - Serious
+     - The top's sign-off adds each tile's measured power at its pins, from the
+       tile's run (the sign-off tool's default for a hardened block), and the
+       mesh is sized for the total.
+     - Sign-off ir at the top.
+   * - S3
+     - The throttle is set from the ring for the thermal sensor, then the core
+       is reset. The core's copy of the power controls returns to its defaults,
+       so the first ops after the reset run unthrottled.
+     - Serious
+     - The power controls live in the ring domain, accept writes during a core
+       reset, and are copied to the core after each change and after either
+       reset ends. ``issue_ready`` stays low after a core reset until the copy
+       has landed. Counters are cleared by a core reset and kept through a ring
+       reset.
+     - Bench run ``ring``.
+
+Cases that held
+---------------
+
+These cases were worked through the plan and found to hold:
+
+- The diagonal wavefront. The row and column halves of an op meet at tile
+  (r, c) r + c + 1 cycles after dispatch.
+- The read chain, and the collector's one-cycle alignment of the two halves.
+- Back-to-back outer products into one ZA tile, with no stall.
+- A read right after an outer product into the same elements, which needs
+  exactly one stall cycle.
+- The even and odd queue banks with the two-entry write buffer, at every
+  occupancy.
+- The 12-cycle slice read path.
+- The accumulate loop (about 490 ps at SS) and the dot-product stage (about
+  860 ps with uncertainty and OCV), which is the tile's critical stage.
+- The port budgets.
+- The pin counts on the tile and die edges.

@@ -1,0 +1,910 @@
+Helmsley-MTA specification
+==========================
+
+Helmsley-MTA holds the accumulator state of a server processor's matrix unit
+and does its arithmetic. The processor has one matrix unit per four-core
+cluster, 24 on the die. The state is four ZA tiles, each an 8x8 array of int32
+accumulators (1 KB in all), spread over an 8x8 grid of element cells. Cell
+(i, j) holds element (i, j) of all four ZA tiles, four signed int8 multipliers,
+an adder tree and the accumulate.
+
+The block takes one op per cycle: an outer-product accumulate (``MOPA``), a
+horizontal or vertical slice write, a horizontal slice read or a ZA tile zero,
+each under an 8-bit row mask and an 8-bit column mask. An outer product is 256
+int8 multiply-accumulates, so at one op per cycle and 937 ps (1.067 GHz) the
+array sustains 273 GMAC/s, including back-to-back outer products into one ZA
+tile.
+
+Everything seen at the ports and registers (op encoding, result order, hazards
+as the issuer sees them, the register ring and the reset rules) is specified in
+:doc:`interface`, which is binding. This document describes how the block is
+built and the budgets it is built to.
+
+In this document a *ZA tile* is one of the four architectural accumulator
+arrays, and a *tile* is one of the eight hardened partitions.
+
+Normal operation
+----------------
+
+Take an outer product into ZA tile 1 with full masks. The issuer presents it at
+the issue port with its 64-bit op and two 256-bit vectors, and the block accepts
+it on a rising edge of ``clk`` at which ``issue_valid`` and ``issue_ready`` are
+both high. The op lands in the issue register at the west edge and from there
+enters the operand queue. If the queue is empty it goes straight to the queue
+head. Decode splits it into kind, ZA tile, slice index and masks, and the
+scoreboard checks it against the writes still in the array. With no hazard it
+is dispatched.
+
+The row feeder and the column feeder then skew the two vectors into a diagonal
+wavefront, so that tile (r, c) sees the row half and the column half of the op
+in the same cycle. Each cell whose row and column enables are both set adds the
+four-way dot product of its row group and its column group to its element of ZA
+tile 1. A second outer product into ZA tile 1 can follow on the next cycle
+without a stall, because the accumulate loop closes in one cycle.
+
+A horizontal slice read of row 5 travels the same way. When it passes tile row
+2 (element rows 4 and 5), each cell of element row 5 drives its element of the
+named ZA tile into the read chain of its column. The read chain runs down the
+tile columns one register per tile, the result collector at the bottom aligns
+the two halves into a 256-bit slice, and the slice leaves through the result
+queue at the result port on the south edge.
+
+Levels and names
+----------------
+
+============ ========== ============================== =====================================================
+Level        Module     Instances                      Contents
+============ ========== ============================== =====================================================
+Tile         mta_tile   8, u_tile_r0_c0 to             2 x 4 element cells (mta_cell) and their bus registers
+                        u_tile_r3_c1
+Top          mta_top    1                              Issue register, operand queue, decode and scoreboard,
+                                                       feeders, result collector, result queue, ring
+                                                       endpoint, 8 SRAMs and the 8 tiles
+============ ========== ============================== =====================================================
+
+Tile (r, c) holds element rows 2r and 2r+1 and element columns 4c to 4c+3. Tile
+row 0 is the northmost and tile column 0 the westmost. All tiles are
+instantiated with no parameter override and share one layout.
+
+SRAMs, clock gates and synchronizers sit behind wrappers:
+
+==================== ===================================================================
+Wrapper              Contains
+==================== ===================================================================
+mta_sram_64x256      One single-port fakeram7_64x256, with a behavioural model of our own
+                     (the kit ships none)
+mta_clock_gate       An ICGx5 clock gate with ``scan_en`` on its test enable
+mta_sync             Two-flop synchronizer for a level crossing between ``clk`` and
+                     ``ring_clk``
+mta_reset_sync       Reset synchronizer, asserted asynchronously, released on the clock
+==================== ===================================================================
+
+Sizes and encodings shared by the RTL are in the package ``mta_pkg``.
+
+Clocks, resets and modes
+~~~~~~~~~~~~~~~~~~~~~~~~
+
+============== ============================================ =================================
+Name           Kind                                         Value
+============== ============================================ =================================
+``clk``        Core clock                                   937 ps in func, 10 ns in shift
+``ring_clk``   Ring clock, asynchronous to ``clk``          10 ns in both modes
+``rst_n``      Core reset, active low                       Asserted asynchronously, released
+                                                            through a synchronizer on ``clk``
+``ring_rst_n`` Ring reset, active low                       The same, on ``ring_clk``
+func           Functional mode                              ``scan_en`` = 0
+shift          Scan shift mode                              ``scan_en`` = 1, both clocks at
+                                                            100 MHz
+============== ============================================ =================================
+
+The core clock is one eighth of the LPDDR5X-8533 rate on which the cluster
+fabric runs.
+
+Element cell
+------------
+
+Each cell contains ``MULTS_PER_CELL`` signed int8 multipliers, a compressor tree
+and the accumulate for its four 32-bit elements. ``MULTS_PER_CELL`` is 4. The
+value 2 is legal and halves the MAC rate (see `Two multipliers per cell`_).
+
+The cell is pipelined in two stages behind the tile's bus registers:
+
+1. Operands sit in the bus registers. The multipliers and the compressor tree
+   reduce the four products to a carry-save pair, which is registered together
+   with the op kind and the ZA tile.
+2. The accumulate selects the element of the named ZA tile (4:1), adds the
+   carry-save pair with a 32-bit add that wraps modulo 2^32, and writes the sum
+   back.
+
+The accumulate loop of stage 2 is exactly one cycle, so that back-to-back outer
+products into one ZA tile see each other without a stall. Slice writes and
+zeroing also write in stage 2, so writes to the state land in program order.
+Each stage holds one op, so a write and an accumulate never meet in one cycle
+and need no priority.
+
+An element is written only when all of the following hold: the op writes (outer
+product, slice write or zero), the op's ZA tile is the element's, and both the
+row enable and the column enable of the cell are set. A read does not write,
+whatever its vector fields hold.
+
+A slice read samples the element in stage 1, when the read passes the cell. A
+read dispatched right after an outer product into the same ZA tile and rows
+would therefore see the old value, because the outer product only writes at the
+end of its stage 2. The scoreboard keeps the two apart (see
+`Decode and scoreboard`_).
+
+Cells know nothing of their position. Each cell acts on the enables and data
+that reach it:
+
+====================================== ========================== ========================= =====================================
+Op (ZA tile t)                         Row bus i                  Column bus j              Cell (i, j)
+====================================== ========================== ========================= =====================================
+Outer product                          row group i, ``rmask[i]``  column group j,           acc[t] += dot4
+                                                                  ``cmask[j]``
+Horizontal slice write, row s          enable only for i = s      data group j,             acc[t] = column data
+                                                                  ``cmask[j]``
+Vertical slice write, column s         data group i,              enable only for j = s     acc[t] = row data
+                                       ``rmask[i]``
+Horizontal slice read, row s           enable only for i = s      ``cmask[j]``              drives acc[t], or 0 when the column
+                                                                                            enable is clear, into read chain j
+ZA tile zero                           ``rmask[i]``               ``cmask[j]``              acc[t] = 0
+====================================== ========================== ========================= =====================================
+
+Vertical slice reads are not supported. The reference design makes the same
+choice and reads rows only, since software can swap the operands of an outer
+product to get the transpose (KODIAK: RVV Vector Processor Chiplet Featuring
+Outer-Product Matrix Engine, Chip-to-Chip Link, and UCIE Interface in Intel16,
+section III, Array). A vertical read still returns a slice of zeros, so that the
+result stream stays in step with the issuer.
+
+Clock gating
+~~~~~~~~~~~~
+
+Each 32-bit element has its own clock gate, enabled by the write condition
+above. The 32 data bits of each bus register are gated by their incoming enable.
+The valid bit, the enables and the op control word are clocked every cycle and
+cleared by ``sync_rst_n``, so that a disabled row or an idle cycle leaves no
+stale enable behind. A clock gate in front of a register that has a reset value
+is also opened during reset.
+
+One ICGx1 drives about 12 flops within the 60 ps clock slew that the sign-off
+clock check allows on ASAP7. On a 32-bit group (about 19 fF of clock pins) it
+gives about 143 ps at TT, and the kit does not let the tree builder resize ICG
+cells. ``mta_clock_gate`` therefore instantiates ICGx5. If the first tile run
+still shows too much slew on a group, the tree builder places buffers below the
+gate.
+
+Timing of the cell
+~~~~~~~~~~~~~~~~~~
+
+Stage 1 is the tile's critical stage. Our estimate at SS is about 860 ps with
+uncertainty and OCV against the 937 ps period. The accumulate loop is about
+490 ps. Both figures are estimates until the first tile run.
+
+Two multipliers per cell
+~~~~~~~~~~~~~~~~~~~~~~~~
+
+With ``MULTS_PER_CELL`` = 2, decode gives an outer product two dispatch slots.
+The first beat multiplies bytes 0 and 1 of each group, and the second, which
+carries the ``pass`` bit in the control word, multiplies bytes 2 and 3. Each
+beat adds its half to the accumulator, and the scoreboard records both beats as
+writes. The feeders send the same vectors on both beats, and nothing else is
+dispatched between them, so the second beat finds its operands in the bus
+registers.
+
+Tile
+----
+
+A tile contains two rows of four cells (about 25,000 placed cells, estimate)
+and the bus registers that feed them. Row buses cross the tile west to east and
+column buses north to south as feedthroughs. Each tile-to-tile connection is
+flop to flop with one register per hop. A bus register drives both the tile's
+cells and the twin output pin, so the east neighbour sees the row bus one cycle
+later, and the south neighbour likewise the column bus.
+
+The op control word (``valid``, op, ZA tile, ``pass``) travels with the column
+buses. The read chain registers at the output. Each tile either passes its
+north input through or replaces it with the element row it holds, into the
+register that drives its south pin. The read chain inputs of tile row 0 are tied low at the
+top. This is the same arrangement as the reference design's row readout down
+the array's columns through abutted clusters (KODIAK: RVV Vector Processor
+Chiplet Featuring Outer-Product Matrix Engine, Chip-to-Chip Link, and UCIE
+Interface in Intel16, section III, Array and Physical Design).
+
+``sync_rst_n`` comes from the top's port gate (see
+`Reset synchronizers and port gate`_) through one pipeline register per tile.
+
+The tile ports are listed with widths in :doc:`interface` ("Tile ports"). Their
+edges and layers are:
+
+=============== ==================================================== ===========
+Edge            Ports                                                Layer
+=============== ==================================================== ===========
+West / east     ``row_in_*`` / ``row_out_*`` (two row buses of 32    M4 or M6
+                data bits and an enable)
+North / south   ``col_in_*`` / ``col_out_*`` (four column buses of   M5
+                32 data bits and an enable, and the control word)
+North / south   ``rd_in`` / ``rd_out`` (32 bits per column)          M5
+North           ``clk``, in the middle of the edge                   M5
+West            ``sync_rst_n``, ``scan_en``, ``scan_in``,            M4 or M6
+                ``scan_out``
+=============== ==================================================== ===========
+
+Each east pin has the same offset and layer as its west twin, and each south
+pin as its north twin, so neighbours connect straight across the channel on one
+track. Row buses leave the east tile column and column buses the south tile row
+unconnected. The top leaves them open.
+
+Top
+---
+
+Issue register
+~~~~~~~~~~~~~~
+
+The issue register captures ``issue_op``, ``issue_row_data`` and
+``issue_col_data`` (576 bits) at the west edge when an op is accepted. No logic
+sits between the pins and it apart from the port buffers.
+
+Operand queue
+~~~~~~~~~~~~~
+
+The operand queue holds each op with its two vectors in six single-port
+fakeram7_64x256 SRAMs. Entry k goes to bank k mod 2 at address (k / 2) mod 64,
+and each bank has three SRAMs: row vectors, column vectors, and ops (in 64 of
+the 256 bits). Each bank holds 64 entries, 128 in all.
+
+A single-port SRAM can do one access per cycle, so a write and a read of the
+same bank collide. This happens whenever the write pointer and the read pointer
+have the same parity, that is whenever the queue holds an even number of
+entries. A two-entry write buffer defers a colliding write by one cycle. For
+example, with four entries held, the write of entry 8 (bank 0) meets the read
+of entry 4 (bank 0) and waits in the buffer. On the next cycle the read of
+entry 5 uses bank 1 and entry 8 goes into bank 0, while entry 9, arriving in
+the same cycle, meets the read of entry 5 and waits in turn. Two entries are
+enough for any occupancy.
+
+A two-entry prefetch buffer keeps the queue head ready while decode stalls,
+and covers the SRAM's one cycle of read latency. When the queue is empty, an op
+passes from the issue register straight to the head (the empty bypass), and an
+op still in the write buffer is read from there.
+
+An op counts against the queue from its acceptance until its dispatch, wherever
+it is held (issue register, write buffer, SRAM or prefetch buffer).
+``issue_ready`` is low while 128 ops are held, as :doc:`interface` requires. It
+is a register output gated by the port gate, so it does not depend on
+``issue_valid`` in the same cycle.
+
+Decode and scoreboard
+~~~~~~~~~~~~~~~~~~~~~
+
+Decode splits the op at the queue head into kind, ZA tile, slice index and
+masks, and turns it into row and column enables and the tile control word. An
+op with a reserved kind is dropped in order, counted in ``EVT_DROPPED`` and
+flagged in ``reserved_op``. Each kind with ``kind[3]`` set returns exactly one
+slice. ``READ_V`` and the reserved read kinds return a slice of zeros and set
+``unsupported_read``.
+
+The scoreboard holds the ZA tile, row set and column set of the writes still in
+the cell pipeline, and stalls an op that would read an overlapping element too
+early. Because all ops reach a given cell after the same number of cycles,
+ops meet each cell in dispatch order, and the only hazard left is a read that
+samples in stage 1 while an earlier write is still in stage 2:
+
+============================================ ================================
+Case                                         Scoreboard
+============================================ ================================
+Outer product, then outer product into the   No stall (one-cycle loop)
+same ZA tile
+Outer product or write, then a read of an    Read waits one cycle
+element that it writes
+Read, then a write of the same element       No stall (read samples first)
+Write, then write of the same element        No stall (both land in order)
+Different ZA tiles or disjoint masks         No stall
+Read with 128 reads outstanding              Read waits, and the ops behind
+                                             it wait in order
+============================================ ================================
+
+A read is outstanding from its dispatch until its slice is taken at the result
+port, so the result queue cannot overflow. With ``MULTS_PER_CELL`` = 2 both
+beats of an outer product are recorded, so a read right after one waits until
+the second beat has landed. The ``throttle`` power control limits outer-product
+dispatch to one in 2^``throttle`` cycles, and ``EVT_STALLS`` counts each
+cycle in which an op at the head is not dispatched.
+
+Feeders and the diagonal wavefront
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+The row feeder delays the row buses of tile row r by r cycles, and the column
+feeder delays the column buses (with the control word) of tile column c by c
+cycles. An op dispatched at cycle d then reaches the bus registers of tile
+(r, c) at cycle d + r + c + 1 on both halves. For example, the row half of an
+op for tile (2, 1) spends two cycles in the row feeder, is in the bus register
+of tile (2, 0) at d + 3 and in that of tile (2, 1) at d + 4. The column half
+spends one cycle in the column feeder and is in tiles (0, 1), (1, 1) and (2, 1)
+at d + 2, d + 3 and d + 4.
+
+============ ================ ================
+Tile row r   Row delay        Arrival, c = 0/1
+============ ================ ================
+0            0                d + 1 / d + 2
+1            1                d + 2 / d + 3
+2            2                d + 3 / d + 4
+3            3                d + 4 / d + 5
+============ ================ ================
+
+Result collector
+~~~~~~~~~~~~~~~~
+
+A slice read of any row leaves the bottom of tile column 0 at d + 5 and of tile
+column 1 one cycle later, whatever the row, because a read that starts lower in
+the array has fewer tiles left to pass. The collector holds the column 0 half
+for one cycle and registers the joined 256-bit slice.
+
+Result queue
+~~~~~~~~~~~~
+
+The result queue holds 128 slices in two fakeram7_64x256 SRAMs, even and odd,
+with the same two-entry write buffer, two-entry prefetch buffer and empty bypass
+as the operand queue. Its head drives the result register, whose output is
+``result_data``. ``result_valid`` is a register output gated by the port gate,
+and ``result_data`` holds still until the slice is taken.
+
+Ring endpoint
+~~~~~~~~~~~~~
+
+The ring endpoint is one station of the cluster's register ring and runs on
+``ring_clk``. The registers, the flit format and the answers to each kind of
+request are given in :doc:`interface` ("Register ring"). ``ID``,
+``POWER_CTRL`` and ``RING_STATUS`` live in the ring domain. ``STATUS``,
+``ERROR`` and the event counters live in the core domain, and the endpoint
+reaches them by a request and acknowledge handshake through ``mta_sync``, with
+the address and data held still while they cross. An access may already be
+waiting on the core when a core reset begins. If the endpoint sees the reset
+through ``core_in_reset``, it answers the access with ``error`` set and
+``data`` 0. A reset too short to be seen on ``ring_clk`` leaves the request
+standing, and the core answers it once it is out of reset. Either way no access
+waits on a domain in reset.
+
+The core uses a copy of ``POWER_CTRL`` that the endpoint keeps equal to it,
+sent by the same kind of handshake (see `Power controls across resets`_). The
+endpoint sends the value held when the transfer starts and holds it still until
+the acknowledge. A write that lands during a transfer starts another transfer
+after it.
+
+Reset synchronizers and port gate
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+``rst_n`` enters an ``mta_reset_sync`` on ``clk``, which clears asynchronously
+and releases after two edges. Its output feeds one more register, the port gate.
+``issue_ready`` and ``result_valid`` are the port gate's output ANDed with the
+logic behind them, so they change only on rising edges of ``clk``. The control
+logic takes its synchronous reset from the port gate, one edge after the ports
+close. The tiles take it one edge later again, through their ``sync_rst_n``
+registers. ``ring_rst_n`` has its own synchronizer and port gate on
+``ring_clk``, which hold ``ring_out`` idle.
+
+Array idle clock gate
+~~~~~~~~~~~~~~~~~~~~~
+
+One ``mta_clock_gate`` at the root of the array's branch of the clock tree
+stops the tiles' clock. With ``idle_gate_en`` set, it closes once no op has
+been in the feeders or the array for 16 cycles, which is longer than any op
+takes to drain. It opens again as soon as an op reaches the queue head, before
+that op can reach tile row 0, so the gate does not change a result.
+``clock_gate_override`` holds it open, and it is also open during reset and in
+shift (``scan_en`` on its test enable).
+
+Resets
+------
+
+Each reset acts only on its own domain. The rules below are those of
+:doc:`interface` ("Clocks and resets"), which gives the port behaviour in full.
+
+Both resets must stay low for at least four cycles of their own clock with
+that clock running.
+
+Core reset
+~~~~~~~~~~
+
+The ports close on the first ``clk`` edge after ``rst_n``
+falls, and the logic behind them resets one edge later. An op accepted on the
+edge at which the ports close is therefore taken in by logic that is still
+running, and then dropped with the other ops in flight. Before ``clk`` has run
+two edges with ``rst_n`` low, ``issue_ready`` and ``result_valid`` are unknown,
+so the issuer must ignore them while it is itself in reset.
+
+A core reset alone empties both queues and drops the ops in flight, clears
+``STATUS``, ``ERROR`` and the event counters, and leaves the ring registers and
+the ring running. The accumulators are not reset. Each ZA tile is undefined
+after a core reset until it is zeroed or written, because an op in flight may
+have reached some tile rows and not others. For example, an outer product that
+is in tile rows 0 and 1 but still in the feeder for rows 2 and 3 updates element
+rows 0 to 3 only.
+
+After ``rst_n`` rises, ``issue_ready`` rises once the synchronizer has released
+and the power controls have landed in the core, within 16 ``clk`` cycles while
+``ring_clk`` runs.
+
+Ring reset
+~~~~~~~~~~
+
+A ring reset alone returns the ring-domain registers to their reset values,
+holds ``ring_out`` idle from the first ``ring_clk`` edge after ``ring_rst_n``
+falls, ignores ``ring_in``, cancels an access that is waiting on the core, and
+leaves core traffic running. The counters, ``STATUS`` and ``ERROR`` are kept.
+
+Power controls across resets
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+``POWER_CTRL`` lives in the ring domain and accepts writes from the ring also
+while the core is in reset. A change, the end of a ring reset and the end of a
+core reset each start a transfer to the core's copy, and ``controls_pending``
+is set until the core acknowledges. ``issue_ready`` stays low until that transfer has landed, so a throttle set
+before a core reset is in force for the first op after it. After a ring reset
+the core runs on with its old copy until the reset values arrive, within 16
+``clk`` cycles of the ring leaving reset.
+
+Note that the 16-cycle bound after a core reset is shorter than two
+``ring_clk`` periods. A request raised by the core after its reset, answered
+from the ring side, would cross into ``ring_clk`` and back and take 20 to 30
+``clk`` cycles. A core reset of four ``clk`` cycles may also pass between two
+``ring_clk`` edges unseen by the endpoint. The value for the end of a core reset
+must therefore already be standing on the ring side, held still and marked as
+ready whenever no change is under way, so that the core can take it within a
+few cycles of leaving reset.
+
+Pipeline and slice read latency
+-------------------------------
+
+A slice read must go from the issue port to the result port in at most 16
+cycles through empty queues, counted from the edge at which it is accepted to
+the edge at which its slice is taken with ``result_ready`` high. This leaves
+one register per tile hop. The planned path is 12 cycles:
+
+=============================================== ========
+Stage                                           Cycles
+=============================================== ========
+Issue register, queue head by the empty bypass  2
+Decode and scoreboard, dispatch                 1
+Column feeder, data to the array's north edge   2
+Tile rows 0 to 3, one register per hop          4
+Collector alignment and register                2
+Result queue bypass, result register            1
+Total                                           12
+=============================================== ========
+
+The table follows the half in tile column 1, which is the later one. These are
+planned figures. The measured latency will be added here from the workload run
+of the testbench.
+
+Floorplan
+---------
+
+The die is a rectangle about 1.2 times as tall as wide. The eight tiles stand
+in two columns of four, all in R0, in the south-east of the die, with plain
+channels (no cells) of about 4 um between them. The upper-right corner, 15% of
+the width by 15% of the height, is kept out for the cluster's thermal sensor
+and process monitor. It holds no cell, wire or strap on any layer. The sizes
+below rest on cell-area estimates and are set again from the first synthesis.
+
+Tile outline
+~~~~~~~~~~~~
+
+A tile has about 2,800 um2 of cells after clock tree synthesis (estimate). Tap
+cells and the hold delay cells at the tile inputs add about 70 um2, of which
+the delay cells are about 25 um2 (339 inputs, one BUFx2 of 0.073 um2 each, see
+`Hold between tiles`_). At 58%::
+
+    2,870 um2 / 0.58 = 4,948 um2
+
+Four cell columns across and two down make the tile about twice as wide as
+tall. We take 100 um by 184 rows of 0.27 um, that is 100 x 49.68 um
+(4,968 um2), which puts the tile at 57.8%. The tile's core is its whole
+outline, since the channels already keep neighbouring tiles apart. Note that a
+98 x 49 um tile would be at 58.3% before taps and delay cells.
+
+Array outline
+~~~~~~~~~~~~~
+
+With 4 um channels the array is::
+
+    width  = 2 x 100 + 4 = 204 um
+    height = 4 x 49.68 + 3 x 4 = 210.7 um
+
+or about 42,990 um2. Channels may grow to the specification's 10 um if the
+track grid needs it. Tile origins lie on the top's track grid (multiples of
+0.048 um in x for M5, and of 0.192 um in y, the common pitch of M4 and M6), so
+each twin pin pair sits on one track across its channel.
+
+Die outline
+~~~~~~~~~~~
+
+Top utilization is the top's standard cells and SRAMs over the core less
+the array's bounding box and the keep-out. We size it with the core equal to
+the die. The top has about 3,300 um2 of cells (estimate) and eight SRAMs of
+33.25 x 46.8 um::
+
+    SRAMs          8 x 33.25 x 46.8  = 12,449 um2
+    needed at 52%  (3,300 + 12,449) / 0.52 = 30,286 um2
+
+For a die W wide and 1.2 W tall, the keep-out is 0.15 W by 0.18 W, so::
+
+    1.2 W^2 - 0.027 W^2 - 42,990 >= 30,286   gives   W >= 249.9 um
+
+We take a die of 250 x 300 um (75,000 um2). This leaves 30,326 um2 for the top,
+at 51.9%.
+
+Keep-out and strips
+~~~~~~~~~~~~~~~~~~~
+
+The keep-out is 37.5 um wide and 45 um tall, from x = 212.5 um to the east
+edge and from y = 255 um to the north edge (origin at the south-west corner).
+The array stands against the east edge above a 30 um south strip, from
+(46, 30) to (250, 240.7). Its top edge is about 14 um below the keep-out. The
+rest of the die forms three strips:
+
+=============== ============================ ================================================
+Strip           Size                         Contents
+=============== ============================ ================================================
+West            46 um wide (250 - 204),      Issue pins and issue register, the two
+                y = 0 to 240.7               row-vector SRAMs, the two result SRAMs at its
+                                             south end, and the row feeder along the array's
+                                             west edge
+North           60 um tall west of the       Decode and scoreboard in the north-west corner,
+                keep-out, 14 um beneath it   the two column-vector SRAMs and the two op
+                                             SRAMs, and the column feeder along the array's
+                                             north edge, continuing east under the keep-out
+South           30 um tall, beneath the      Result collector, result register, ring
+                array                        endpoint, result, ring and scan pins
+=============== ============================ ================================================
+
+Stacked in the west strip, the four SRAMs take 4 x 46.8 = 187.2 um of its
+240 um, and their 33.25 um width leaves about 12.75 um for the row feeder and
+the queue buffers beside the array. The north strip holds one row of upright
+SRAMs (46.8 um) and a band of about 13 um for the column feeder. Upright SRAMs
+in both the north and the south strip would need 210.7 + 2 x 46.8 = 304 um of
+height, more than the die has, which is why the south strip holds no SRAM.
+
+A sketch, not to scale (x and y in um)::
+
+    y=300 +----------+-----------------------------+----------+
+          |          |                             |          |
+          | decode,  | column and op SRAMs (4)     | keep-out |
+          | score-   |                             |          |
+          | board    |                             +----------+ y=255
+          |          | column feeder                          |
+    y=241 +----------+-------------------+--------------------+
+          | issue    | tile r0 c0        | tile r0 c1         |
+          | register,| tile r1 c0        | tile r1 c1         |
+          | row      | tile r2 c0        | tile r2 c1         |
+          | SRAMs,   | tile r3 c0        | tile r3 c1         |
+          | row      |                   |                    |
+          | feeder,  |                   |                    |
+    y=30  | result   +-------------------+--------------------+
+          | SRAMs    | collector, result register, ring, pins |
+    y=0   +----------+----------------------------------------+
+          x=0        x=46                                     x=250
+
+SRAM placement
+~~~~~~~~~~~~~~
+
+SRAMs stand upright (R0 or MY), never turned by 90 degrees. Their pins are all
+on one edge in M4, and their supply stripes run in M4 along the SRAM's width.
+Turned by 90 degrees, both would lie across M4's horizontal direction. Each
+SRAM's pin edge faces the logic that uses it. In the west strip the SRAMs are
+placed MY, with their pins facing east towards the feeder band. In the north
+strip they are mirrored in pairs, so that the pins of the even and odd bank of
+one queue face a shared column of logic between them.
+
+Pins
+~~~~
+
+========= =================================================== =============
+Die edge  Pins                                                Layers
+========= =================================================== =============
+West      ``issue_*``, ``clk``, ``rst_n`` (580 pins)          M4, M6
+South     ``result_*``, ``ring_*``, ``scan_*`` (379 pins)     M5, M7
+North     none
+East      none
+========= =================================================== =============
+
+Issue pins follow the data along the west edge. From south to north they are
+the row data beside the row-vector SRAMs, then the column data, then the op,
+``issue_valid`` and ``issue_ready`` beside decode. ``clk`` enters at the array's
+mid-height (see `Clocking`_). Pin density is not a concern. The 580 west pins
+average one per 0.5 um, against an M4 pitch of 0.048 um. On the tile, the north
+edge carries 269 pins over 100 um and the west edge 76 over 49.68 um.
+
+Clocking
+--------
+
+``clk`` enters on the west edge at the array's mid-height, about 135 um above
+the south edge. This is off the die's centre because the south strip lifts the
+array and the keep-out caps it.
+
+Channels hold no cells, and M7 is the top's only layer over a tile. M7 is
+vertical, so each tile clock pin (middle of the tile's north edge) is driven
+down its tile column over M7 with a double-width, double-spacing rule. Tile
+rows 0 and 1 are driven from buffers in the north strip and rows 2 and 3 from
+the south strip, and the delays are matched at those buffers. The top's
+flops hang on branches balanced to the arrival at the tile registers.
+
+The array idle clock gate sits at the root of the tiles' branches, so it adds
+the same delay to all tiles.
+
+Insertion and skew
+~~~~~~~~~~~~~~~~~~
+
+The specification allows 595 ps of insertion delay and 100 ps of skew across
+all registers of the tiles and the top, at SS. We budget:
+
+=========================================== ==========
+Part                                        SS budget
+=========================================== ==========
+``clk`` pin to a tile clock pin             300 ps
+Tile clock pin to a tile register           200 ps
+Margin                                      95 ps
+Insertion delay                             595 ps
+=========================================== ==========
+
+Tile registers are kept within 20 ps of each other across all eight tiles,
+because tile-to-tile paths decide hold at FF (see `Hold between tiles`_). The
+top's registers are balanced to the tiles within the rest of the window. The
+SRAM clock pins sit about 40 ps ahead of the flops that feed them, so the
+registers of the tiles and top get 60 ps of the 100 ps window and the SRAMs the
+other 40 ps. The sign-off tool measures skew and insertion at each level for
+the registers of that level only, so a flat timing script measures them over
+all registers.
+
+SRAM clocks
+~~~~~~~~~~~
+
+Each SRAM is clocked about 40 ps early, on its own branch. Its inputs need
+50 ps of hold at all corners, while a flop's clock-to-QN at FF is only 31 to
+35 ps. Without the early clock, each of the 1,728 switching SRAM inputs
+(6 x 256 bits of vector and result data, 2 x 64 op bits, and 8 address and
+control pins on each of the 8 SRAMs) would need two to five BUFx2. That is
+250 to 630 um2, or 8 to 19% of the top's cell area before any other hold
+repair. With the early clock, at FF:
+
+=================================== =============
+Term                                ps
+=================================== =============
+Flop clock-to-QN                    31 to 35
+SRAM clock earlier by               +40
+SRAM hold                           -50
+Hold uncertainty                    -8
+Margin before OCV                   13 to 17
+=================================== =============
+
+OCV on the SRAM's branch takes part of the margin, and hold repair covers the
+rest on a few inputs. Write paths keep about 600 ps of setup slack (937 ps
+less 40 ps early, 50 ps SRAM setup, 28 ps uncertainty and about 220 ps of
+clock-to-QN and wire). These figures rest on the kit's one timing view of the
+SRAM, which is typical only, and are estimates.
+
+Hold between tiles
+~~~~~~~~~~~~~~~~~~
+
+Neighbouring tiles talk flop to flop, and tiles on different branches of the
+tree share only its root. At FF about 275 ps of tree lies below the root on
+each side, and 5% OCV on each (early on the launch side, late on the capture
+side) adds 2 x 0.05 x 275 = 27 ps. A hop between tiles (clock-to-QN, pins and
+channel) is 45 to 50 ps at FF. The estimate:
+
+=========================================== ==========
+Term                                        ps at FF
+=========================================== ==========
+Flop hold time                              about 5
+Hold uncertainty                            8
+Skew between the two tiles                  up to 20
+OCV on the unshared tree                    27
+Needed                                      about 60
+Hop                                         45 to 50
+Shortfall                                   10 to 15
+=========================================== ==========
+
+Each tile input therefore carries its hold margin inside the tile, as a delay
+cell on each of the 334 bus and read-chain inputs and on ``sync_rst_n`` and the
+four scan inputs. The delay comes from the tile's minimum input delay, the
+earliest launch in the neighbour (31 ps of clock-to-QN) less the skew and OCV
+between tiles::
+
+    31 - 20 - 27 = -16 ps
+
+The tile's hold repair then puts the margin inside, and all eight copies carry
+it. The delay cells cost about 25 um2 a tile, under 1% of its cell area.
+
+Power
+-----
+
+=========== ======================================================================
+Level       Grid
+=========== ======================================================================
+Tile        M1 and M2 rails, M5 and M6 straps, supply pins on M6, nothing above M6
+Top         Rails and M5/M6 straps in the strips. M7 carries vias only. An M8/M9
+            mesh covers the die except the keep-out and drops onto the tiles' M6
+            pins and the SRAMs' M4 supply stripes
+=========== ======================================================================
+
+The top is fed at the cluster grid's points on M9, not over each strap.
+
+IR drop
+~~~~~~~
+
+Static IR drop is limited to 3% of the supply per rail. A cell in a tile sees
+the top's drop at the tile's pins plus the drop inside the tile, so the limit
+is shared between the levels:
+
+========== ======== ===================
+Level      Share    At 0.70 V (TT)
+========== ======== ===================
+Tile       0.5%     3.5 mV
+Top        2.5%     17.5 mV
+Total      3%       21 mV
+========== ======== ===================
+
+The tile takes the small share because its supply pins cover it on M6 and its
+straps are close together, so its current runs a short way. The top carries
+its cells, the eight SRAMs at 6 mW each (48 mW) and the current of all eight
+tiles, through an M9 mesh fed at sparse points. An estimate of such a mesh on
+this kit gave 1.3 to 2.7% depending on the feed points, so the mesh's strap
+width and pitch are set to hold it at 2.5%.
+
+The top's sign-off adds the measured power of each tile at its pins, taken
+from the tile's run, so the mesh is sized and checked for the total of top
+cells, SRAMs and tiles. The tile's power figure will come from the workload run once
+the tile is routed.
+
+DFT
+---
+
+The design uses full scan. All registers except those of the reset
+synchronizers are SDFHx1 scan flops in the final netlist, and no DFFHQx4
+remains. No scan flop has an asynchronous reset, so all registers use a
+synchronous reset, and only the reset synchronizers stay out of the chains.
+All clock gates take ``scan_en`` on their test enable.
+
+============ =========================================== ===========
+Chains       Registers                                   Clock
+============ =========================================== ===========
+0 to 3       Tile column 0, tiles r0 to r3 in turn       ``clk``
+4 to 7       Tile column 1, tiles r0 to r3 in turn       ``clk``
+8, 9         The top's ``clk`` registers                 ``clk``
+10           The top's ``ring_clk`` registers            ``ring_clk``
+============ =========================================== ===========
+
+Each tile has four chains, and a chain crosses tiles only down a tile column.
+Chains stay within one clock domain and do not end on the first stage of a
+synchronizer. SDFHx1 has only a QN output, so a chain inverts once per flop. In
+shift both clocks run at 100 MHz. The chains are stitched by the flow, so the
+RTL ties ``scan_out`` low.
+
+Modes and constraints
+---------------------
+
+Constraints are written per mode (func and shift) and arranged by clock and
+interface. Both modes are timed at SS (0.63 V, 100 C) and FF (0.77 V, 0 C)
+with the kit's single RC set. Setup is met at SS, and hold at both.
+
+=============================== =======================================================
+Item                            Value
+=============================== =======================================================
+Setup uncertainty               28 ps, both clocks, both modes
+Hold uncertainty                8 ps, both clocks, both modes
+Derates                         5% early and late on cells and nets, 10% on the SRAMs
+                                (only a typical view)
+Port drivers and loads          BUFx4_ASAP7_75t_L, 10 fF
+Clock slew at register pins     60 ps at TT
+=============================== =======================================================
+
+Port budgets
+~~~~~~~~~~~~
+
+Port delays count from the mean clock arrival at the registers, and the
+registers on port paths are kept close to that mean. The minimum delay is 0 on
+all ports. What is left inside the block in func at SS:
+
+================ ========== ========= =============================================
+Ports            Budget     Clock     Left inside, period less budget and 28 ps
+================ ========== ========= =============================================
+``issue_*`` in   420 ps     ``clk``   489 ps to the issue register
+``issue_ready``  420 ps     ``clk``   489 ps from the port gate and queue level
+                                      registers
+``result_ready`` 375 ps     ``clk``   534 ps into the result queue's pop logic
+``result_*`` out 375 ps     ``clk``   534 ps from the result register
+``ring_*``       5 ns       ring_clk  4.97 ns
+``scan_*``       half the   chain's   469 ps on ``clk``, 4.97 ns on ``ring_clk``
+                 period     clock     and in shift
+================ ========== ========= =============================================
+
+The scan budgets are set here. In shift the other ports keep their func
+budgets in ns. A minimum input delay of 0 means the path from an issue pin
+to the issue register must cover the flop's hold time, 8 ps and the register's
+offset from the mean clock. We expect at most one BUFx2 per issue input for
+this, 577 x 0.073 = 42 um2, about 1.3% of the top's cells.
+
+Inside the array, a tile's inputs take a minimum delay of -16 ps (see
+`Hold between tiles`_) and a maximum of half the period. Its outputs take half
+the period and a minimum of 0.
+
+Exceptions
+~~~~~~~~~~
+
+Each exception has a written reason in the constraints. Those planned are:
+
+- In func, ``scan_en`` is held at 0 by case analysis, and in shift at 1,
+  because that is what defines the modes.
+- Paths between ``clk`` and ``ring_clk`` are bounded by a maximum delay of
+  937 ps without clock latency, and have no hold check. Each such path is a
+  request or acknowledge into a two-flop synchronizer, or data held still until
+  the synchronized request is seen at least two edges later.
+- ``rst_n`` and ``ring_rst_n`` are bounded the same way into their reset
+  synchronizers, whose release is timed on their clock.
+
+Targets
+-------
+
+The specification's targets and how each is checked:
+
+===================================== ============================================ ===============================
+Target                                Value                                        Checked by
+===================================== ============================================ ===============================
+Period                                937 ps (``clk``), 10 ns (``ring_clk`` and    Sign-off timing
+                                      shift)
+Corners                               SS 0.63 V 100 C with 5% OCV, hold also at    Sign-off timing
+                                      FF 0.77 V 0 C
+Uncertainty                           28 ps setup, 8 ps hold                       Sign-off constraints check
+Issue port                            420 ps in and out                            Sign-off constraints check
+Result port                           375 ps in and out                            Sign-off constraints check
+Ring ports                            5 ns in and out                              Sign-off constraints check
+Core clock skew                       100 ps over all registers of tiles and top   Flat timing script
+Insertion delay                       595 ps                                       Flat timing script
+Hold buffers                          under 8% of cell area at each level          Hold buffer area script
+Threshold voltage                     SLVT at most 25% of cells, LVT unrestricted  VT share script
+Utilization                           58% in the tile, 52% at the top              Utilization script
+Channels                              plain, at most 10 um                         Utilization script
+Static IR drop                        3% per rail (0.5% tile, 2.5% top), 6 mW      Sign-off ir at both levels
+                                      per SRAM
+Layers                                tile M1 to M6, top M1 to M7, M8 and M9       Sign-off routing
+                                      power
+Sustained rate                        1.0 outer product per cycle into one ZA      Workload run
+                                      tile
+Slice read latency                    at most 16 cycles                            Workload run
+Twin pins                             each neighbour-facing pair on one track      Pin check script
+===================================== ============================================ ===============================
+
+Verification
+------------
+
+A reference model is written from this document and from :doc:`interface`
+before the RTL. The self-checking testbench drives the top, and is written from
+the documents by someone other than the RTL's author. Its runs are:
+
+============== ===============================================================
+Run            What it exercises
+============== ===============================================================
+workload       Outer products streamed into one ZA tile, and slice reads
+               through empty queues. Prints ``FIGURE outer_products_per_cycle``
+               (at least 1.0) and ``FIGURE read_latency_cycles`` (at most 16),
+               and gives the activity for power.
+random         A random op mix with random masks against the reference model
+backpressure   ``result_ready`` held low: 128 reads and 128 more ops taken
+               before ``issue_ready`` falls
+reset_core     Core reset between edges in mid-traffic with ``issue_valid``
+               and ``result_ready`` high, then zero, check, and an op in the
+               first cycle that ``issue_ready`` is high
+reset_ring     Ring reset in mid-traffic, core traffic running on, and a ring
+               access right after
+ring           All registers, core-domain accesses during a core reset, and a
+               throttle set before a core reset still in force after it
+review         The directed cases of the design review (see
+               :doc:`design_review`)
+============== ===============================================================
+
+A second build of the same testbench sets ``MULTS_PER_CELL`` to 2 and runs the
+random op mix. The project's scripts cover flat timing across the hierarchy
+(with the tile-to-tile paths reported apart), skew and insertion over all
+registers, utilization and channel widths, hold buffer area and SLVT share, the
+twin pin check, a scan shift simulation through each chain, and a four-state
+simulation in which no control output is unknown after reset.

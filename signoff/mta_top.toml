@@ -1,0 +1,3 @@
+# Sign-off configuration of the top level
+include = "signoff/mta_top.limits.toml"
+design = "designs/mta_top.json"
