@@ -45,9 +45,11 @@ A core reset alone:
 
 After ``rst_n`` rises, ``issue_ready`` rises once the synchronizer has released
 and the power controls have been copied from the ring domain into the core
-(see `Power controls across resets`_). With ``ring_clk`` running this takes at
-most 16 ``clk`` cycles; the first op may be issued in the first cycle in which
-``issue_ready`` is high. Before ``clk`` has run for two edges with ``rst_n`` low,
+(see `Power controls across resets`_). With ``ring_clk`` running, the ring out
+of reset and no ``POWER_CTRL`` write in progress, this takes at most 16 ``clk``
+cycles after ``rst_n`` rises. A ring in reset or a write in progress holds
+``issue_ready`` low until the copy lands. The first op may be issued in the first
+cycle in which ``issue_ready`` is high. Before ``clk`` has run for two edges with ``rst_n`` low,
 ``issue_ready`` and ``result_valid`` are unknown, so the issuer must not act on
 them while it is itself in reset.
 
@@ -57,11 +59,15 @@ Ring reset
 ``ring_rst_n`` is synchronized into ``ring_clk`` the same way, with its own port
 gate. From the first ``ring_clk`` edge after ``ring_rst_n`` falls until the
 endpoint leaves reset, ``ring_out`` is held idle (all zeros) and ``ring_in`` is
-ignored. A ring reset
-alone returns the ring-domain registers to their reset values, cancels an access
-that is waiting on the core, and leaves core traffic running. The core then
-receives the reset values of the power controls within 16 ``clk`` cycles of the
-ring leaving reset.
+ignored. The endpoint leaves reset on the third ``ring_clk`` edge after
+``ring_rst_n`` rises (two synchronizer stages and the port gate), so the first
+flit that it acts on is the one sampled at the fourth edge. A ring reset alone
+returns the ring-domain registers to their reset values, cancels an access that
+is waiting on the core, and leaves core traffic running. The core receives the
+reset values of the power controls within eight ``ring_clk`` cycles after
+``ring_rst_n`` rises. A core access cancelled by a ring reset may still be
+carried out by the core, which is harmless because every core register write
+is idempotent.
 
 Issue port
 ----------
@@ -261,8 +267,8 @@ other   --                   --     --     Error response
 
 Counters are 32 bits and wrap. A write sets a counter to the data written. The
 counters, ``STATUS`` and ``ERROR`` are cleared by a core reset and kept through a
-ring reset. ``busy`` is set while any op is queued, in the array or waiting at
-the result port. ``core_in_reset`` is the core reset as seen in ``ring_clk``,
+ring reset. ``busy`` is set while any op is queued, waiting at the result port,
+or dispatched within the last 16 cycles (the array's depth with margin). ``core_in_reset`` is the core reset as seen in ``ring_clk``,
 after a two-flop synchronizer.
 
 Power controls

@@ -250,18 +250,20 @@ Operand queue
 
 The operand queue holds each op with its two vectors in six single-port
 fakeram7_64x256 SRAMs. Entry k goes to bank k mod 2 at address (k / 2) mod 64,
-and each bank has three SRAMs: row vectors, column vectors, and ops (in 64 of
-the 256 bits). Each bank holds 64 entries, 128 in all.
+and each bank has three SRAMs: row vectors, column vectors, and ops. Bits 63:32
+of an op are ignored, so only the low 32 bits are queued, in 32 of the op
+SRAM's 256 bits. Each bank holds 64 entries, 128 in all.
 
 A single-port SRAM can do one access per cycle, so a write and a read of the
 same bank collide. This happens whenever the write pointer and the read pointer
 have the same parity, that is whenever the queue holds an even number of
-entries. A two-entry write buffer defers a colliding write by one cycle. For
+entries. A write buffer defers a colliding write by one cycle. For
 example, with four entries held, the write of entry 8 (bank 0) meets the read
 of entry 4 (bank 0) and waits in the buffer. On the next cycle the read of
 entry 5 uses bank 1 and entry 8 goes into bank 0, while entry 9, arriving in
-the same cycle, meets the read of entry 5 and waits in turn. Two entries are
-enough for any occupancy.
+the same cycle, meets the read of entry 5 and waits in turn. The buffer
+empties and refills on the same edge, so one entry is enough for any occupancy
+(the plan allowed two, and the second could never fill).
 
 A two-entry prefetch buffer keeps the queue head ready while decode stalls,
 and covers the SRAM's one cycle of read latency. When the queue is empty, an op
@@ -344,7 +346,7 @@ Result queue
 ~~~~~~~~~~~~
 
 The result queue holds 128 slices in two fakeram7_64x256 SRAMs, even and odd,
-with the same two-entry write buffer, two-entry prefetch buffer and empty bypass
+with the same write buffer, two-entry prefetch buffer and empty bypass
 as the operand queue. Its head drives the result register, whose output is
 ``result_data``. ``result_valid`` is a register output gated by the port gate,
 and ``result_data`` holds still until the slice is taken.
