@@ -1,0 +1,117 @@
+"""Hand-computed cases for the reference model."""
+
+import mta_model as m
+
+
+def test_dot4_extremes():
+    assert m.dot4(0x7F7F7F7F, 0x81818181) == -64516
+    assert m.dot4(0x80808080, 0x80808080) == 65536
+    assert m.dot4(0x04030201, 0x01010101) == 10
+
+
+def test_mopa_gives_spec_example():
+    model = m.ArrayModel()
+    model.issue(m.encode_op(m.KIND_ZERO, 0, 0, 0xFF, 0xFF))
+    model.issue(m.encode_op(m.KIND_MOPA, 0, 0, 0xFF, 0xFF), m.repeat_group(0x7F7F7F7F), m.repeat_group(0x81818181))
+    slice_value = model.issue(m.encode_op(m.KIND_READ_H, 0, 3, 0, 0xFF))
+    assert slice_value == [(-64516) & m.MASK32] * 8
+    assert slice_value[0] == 0xFFFF03FC
+
+
+def test_accumulate_wraps():
+    model = m.ArrayModel()
+    model.issue(m.encode_op(m.KIND_WRITE_H, 1, 2, 0, 0xFF), 0, m.repeat_group(0x7FFFFFFF))
+    model.issue(m.encode_op(m.KIND_MOPA, 1, 0, 0x04, 0x01), m.repeat_group(1), m.repeat_group(1))
+    assert model.issue(m.encode_op(m.KIND_READ_H, 1, 2, 0, 0x03)) == [0x80000000, 0x7FFFFFFF, 0, 0, 0, 0, 0, 0]
+
+
+def test_write_v_ignores_column_mask():
+    model = m.ArrayModel()
+    model.issue(m.encode_op(m.KIND_ZERO, 2, 0, 0xFF, 0xFF))
+    row = m.pack_groups(range(100, 108))
+    model.issue(m.encode_op(m.KIND_WRITE_V, 2, 6, 0x81, 0x00), row, 0)
+    assert model.issue(m.encode_op(m.KIND_READ_H, 2, 0, 0, 0xFF))[6] == 100
+    assert model.issue(m.encode_op(m.KIND_READ_H, 2, 7, 0, 0xFF))[6] == 107
+    assert model.issue(m.encode_op(m.KIND_READ_H, 2, 1, 0, 0xFF))[6] == 0
+
+
+def test_reserved_and_unsupported():
+    model = m.ArrayModel()
+    assert model.issue(m.encode_op(0x6, 0, 0, 0xFF, 0xFF)) is None
+    assert model.issue(m.encode_op(m.KIND_READ_V, 0, 0, 0xFF, 0xFF)) == [0] * 8
+    assert model.issue(m.encode_op(0xF)) == [0] * 8
+    assert model.counters.dropped == 1
+    assert model.counters.error_word() == 0x3
+    model.clear_errors(0x1)
+    assert model.counters.error_word() == 0x2
+
+
+def test_undefined_after_reset():
+    model = m.ArrayModel()
+    model.issue(m.encode_op(m.KIND_ZERO, 0, 0, 0xFF, 0xFF))
+    model.core_reset()
+    model.issue(m.encode_op(m.KIND_WRITE_H, 0, 0, 0, 0x01), 0, m.repeat_group(5))
+    assert model.issue(m.encode_op(m.KIND_READ_H, 0, 0, 0, 0x03)) == [5, None, 0, 0, 0, 0, 0, 0]
+
+
+def test_read_after_overlapping_write_stalls_once():
+    dispatcher = m.Dispatcher()
+    assert dispatcher.accept(0, m.encode_op(m.KIND_MOPA, 0, 0, 0xFF, 0xFF)) == 0
+    assert dispatcher.accept(1, m.encode_op(m.KIND_MOPA, 0, 0, 0xFF, 0xFF)) == 1
+    assert dispatcher.accept(2, m.encode_op(m.KIND_READ_H, 0, 3, 0, 0x01)) == 3
+    assert dispatcher.accept(3, m.encode_op(m.KIND_READ_H, 0, 3, 0, 0x01)) == 4
+    assert dispatcher.stall_cycles == 1
+
+
+def test_no_stall_without_overlap():
+    dispatcher = m.Dispatcher()
+    dispatcher.accept(0, m.encode_op(m.KIND_WRITE_V, 0, 5, 0xFF, 0))
+    assert dispatcher.accept(1, m.encode_op(m.KIND_READ_H, 0, 2, 0, 0x0F)) == 1
+    dispatcher.accept(5, m.encode_op(m.KIND_MOPA, 0, 0, 0xFF, 0xFF))
+    assert dispatcher.accept(6, m.encode_op(m.KIND_READ_H, 1, 2, 0, 0xFF)) == 6
+    assert dispatcher.stall_cycles == 0
+
+
+def test_two_beats_and_throttle():
+    dispatcher = m.Dispatcher(beats_per_mopa=2)
+    assert dispatcher.accept(0, m.encode_op(m.KIND_MOPA, 0, 0, 0xFF, 0xFF)) == 0
+    assert dispatcher.accept(1, m.encode_op(m.KIND_ZERO, 1, 0, 0xFF, 0xFF)) == 2
+    assert dispatcher.accept(2, m.encode_op(m.KIND_READ_H, 0, 0, 0, 0xFF)) == 3
+    throttled = m.Dispatcher(throttle=1)
+    slots = [throttled.accept(cycle, m.encode_op(m.KIND_MOPA, 0, 0, 0xFF, 0xFF)) for cycle in range(4)]
+    assert slots == [0, 2, 4, 6]
+
+
+def test_ring_station():
+    station = m.RingStation(core_delay=3)
+    answer = m.Flit.decode(station.step(m.request(m.REG_ID).encode()))
+    assert (answer.response, answer.error, answer.data) == (1, 0, m.ID_VALUE)
+    forwarded = m.Flit.decode(station.step(m.request(m.REG_ID, hops=3).encode()))
+    assert (forwarded.response, forwarded.hops) == (0, 2)
+    assert m.Flit.decode(station.step(m.request(0x40).encode())).error == 1
+    assert station.step(m.request(m.REG_EVT_OPS).encode()) == 0
+    busy = m.Flit.decode(station.step(m.request(m.REG_ID).encode()))
+    assert (busy.error, busy.data) == (1, 0)
+    assert station.step(0) == 0
+    late = m.Flit.decode(station.step(0))
+    assert (late.response, late.address, late.error) == (1, m.REG_EVT_OPS, 0)
+    station.core_in_reset = True
+    assert m.Flit.decode(station.step(m.request(m.REG_STATUS).encode())).error == 1
+    passing = m.Flit(valid=1, response=1, write=1, hops=5, address=0x12, data=7).encode()
+    assert station.step(passing) == passing
+
+
+def test_directed_cases_are_consistent(tmp_path):
+    steps, results, summary = m.write_cases(tmp_path)
+    assert summary[0] == len(steps)
+    assert summary[1] == len(results) == sum(1 for step in steps if m.is_read(step.op))
+    assert summary[5] >= 4
+    first = (tmp_path / "directed_ops.hex").read_text().splitlines()[0]
+    assert first.startswith("// Generated by model/mta_model.py")
+    assert results[0][2][0] == 0xFFFF03FC
+
+
+def test_ignored_bits_leave_fields_alone():
+    op = m.encode_op(m.KIND_READ_H, 2, 5, 0x0F, 0xF0, ignored=(1 << 64) - 1)
+    assert (m.op_kind(op), m.op_za(op), m.op_slice(op), m.op_rmask(op), m.op_cmask(op)) == (m.KIND_READ_H, 2, 5, 0x0F, 0xF0)
+    assert op >> 32 == 0xFFFFFFFF
