@@ -1,0 +1,90 @@
+# Helmsley-MTA build
+
+FLOW_HOME ?= /opt/orfs/flow
+NUM_CORES ?= 8
+PYTHON_EXE ?= /opt/eda/bin/python3
+
+# The platform sets DONT_USE_CELLS itself, so the full list goes on make's command line.
+# DFFHQx4 has no scan twin. Scan flops and SLVT are barred in every stage, so that any
+# rebuild of the netlist maps plain flops on LVT and RVT. Repair releases them again
+# (REPAIR_CELLS in flow/common/asap7.mk).
+DONT_USE_CELLS = *x1p*_ASAP7* *xp*_ASAP7* ICG* DFFHQx4_ASAP7_75t_* SDFL* SDFH* *_ASAP7_75t_SL
+
+TILE_WORK = $(CURDIR)/build/tile
+TILE_RESULTS = $(TILE_WORK)/results/asap7/mta_tile/base
+TILE_FLOW = $(MAKE) --no-print-directory -C $(FLOW_HOME) \
+  DESIGN_CONFIG=$(CURDIR)/flow/tile/config.mk WORK_HOME=$(TILE_WORK) \
+  NUM_CORES=$(NUM_CORES) DONT_USE_CELLS='$(DONT_USE_CELLS)'
+
+.PHONY: bench-mults2 tile-synth tile-floorplan tile-place tile-detail-place tile-cts tile-grt tile-route \
+  tile-final tile-abstract tile-check-floorplan tile-early tile-timing tile-picture ci
+
+# Tile stages
+tile-synth:
+	$(TILE_FLOW) synth
+
+tile-floorplan: tile-synth
+	$(TILE_FLOW) floorplan
+
+tile-place: tile-floorplan
+	$(TILE_FLOW) 3_3_place_gp
+
+tile-detail-place: tile-place
+	$(TILE_FLOW) place
+
+tile-cts: tile-detail-place
+	$(TILE_FLOW) cts
+
+tile-grt: tile-cts
+	$(TILE_FLOW) grt
+
+tile-route: tile-cts
+	$(TILE_FLOW) route
+
+tile-final: tile-route
+	$(TILE_FLOW) finish
+
+# One session a corner: with both corners loaded, the fast view gets the slow clock-to-QN.
+tile-abstract: tile-final
+	$(TILE_FLOW) CORNERS=slow generate_abstract
+	$(TILE_FLOW) CORNERS=fast generate_abstract
+
+# Tile checks
+tile-check-floorplan: tile-place
+	CHECK_DESIGN=$(TILE_RESULTS)/3_3_place_gp.odb openroad -exit -no_splash -threads $(NUM_CORES) \
+	  scripts/check_floorplan.tcl
+
+tile-early: tile-place
+	signoff run signoff/mta_tile.toml --early $(TILE_RESULTS)/3_3_place_gp.odb --out $(TILE_WORK)/early
+
+# Timing of a stage's database, e.g. make tile-timing STAGE=3_place
+STAGE ?= 3_place
+tile-timing:
+	$(TILE_FLOW) run RUN_SCRIPT=$(CURDIR)/flow/tile/report_timing.tcl REPORT_STAGE=$(STAGE) \
+	  RUN_LOG_NAME_STEM=timing_$(STAGE)
+
+# Layout picture of a stage's database, e.g. make tile-picture STAGE=3_place
+tile-picture:
+	DEF_SOURCE=$(TILE_RESULTS)/$(STAGE).odb DEF_TARGET=$(TILE_WORK)/$(STAGE).def \
+	  openroad -exit -no_splash flow/common/write_def.tcl
+	$(PYTHON_EXE) flow/common/layout_picture.py $(TILE_WORK)/$(STAGE).def $(TILE_WORK)/$(STAGE).png
+
+ci:
+	bash scripts/ci.sh
+
+# Separate build at two multipliers per cell (review finding R4); signoff's benches
+# read the RTL at its default of four, so this one runs on its own.
+BENCH_MULTS2 = $(CURDIR)/build/bench_mults2
+RTL_FILES = rtl/mta_pkg.sv $(filter-out rtl/mta_pkg.sv,$(wildcard rtl/*.sv)) rtl/sim/fakeram7_64x256.sv
+bench-mults2:
+	rm -rf $(BENCH_MULTS2)
+	verilator --binary --timing --timescale 1ns/1ps -Wno-fatal -Wno-lint -Wno-style \
+	  +define+MTA_MULTS_PER_CELL=2 --top-module mta_top_mults2_tb -Itb -j $(NUM_CORES) \
+	  --Mdir $(BENCH_MULTS2) -o bench $(RTL_FILES) tb/models/ICGx5_ASAP7_75t_L.sv \
+	  tb/mta_top_mults2_tb.sv > $(BENCH_MULTS2).log 2>&1 || (tail -20 $(BENCH_MULTS2).log; false)
+	for seed in 1 2; do \
+	  $(BENCH_MULTS2)/bench +test=mults2 +seed=$$seed +period_ns=0.937 > $(BENCH_MULTS2)/run_$$seed.log 2>&1; \
+	  grep -E "MOPA rate|slices checked|BENCH" $(BENCH_MULTS2)/run_$$seed.log; \
+	  grep -qx "BENCH PASS" $(BENCH_MULTS2)/run_$$seed.log || exit 1; \
+	  ! grep -q "BENCH FAIL" $(BENCH_MULTS2)/run_$$seed.log || exit 1; \
+	done

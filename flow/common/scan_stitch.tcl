@@ -1,0 +1,200 @@
+# Scan chain stitch by location
+
+global scan_block
+set scan_block [ord::get_db_block]
+set block $scan_block
+set dbu [$block getDbUnitsPerMicron]
+
+# Clock port that reaches a flop, through clock gates, buffers and inverters
+proc clock_root {iterm} {
+  global scan_block
+  set net [$iterm getNet]
+  while {$net ne "NULL"} {
+    foreach bterm [$net getBTerms] {
+      if {[$bterm getIoType] eq "INPUT"} {
+        return [$bterm getName]
+      }
+    }
+    set next "NULL"
+    foreach driver [$net getITerms] {
+      if {![$driver isOutputSignal]} {
+        continue
+      }
+      set inst [$driver getInst]
+      set next [$inst findITerm CLK]
+      if {$next eq "NULL"} {
+        set next [$inst findITerm A]
+      }
+    }
+    if {$next eq "NULL"} {
+      return ""
+    }
+    set net [$next getNet]
+  }
+  return ""
+}
+
+# Net that the logic behind a port sees, past a port buffer if there is one
+proc port_net {bterm} {
+  global scan_block
+  set net [$bterm getNet]
+  if {$net eq "NULL"} {
+    set net [odb::dbNet_create $scan_block [$bterm getName]]
+    $bterm connect $net
+    return $net
+  }
+  set loads [$net getITerms]
+  if {[llength $loads] == 1} {
+    set inst [[lindex $loads 0] getInst]
+    if {[string match BUF* [[$inst getMaster] getName]]} {
+      return [[$inst findITerm Y] getNet]
+    }
+  }
+  return $net
+}
+
+proc output_net {iterm} {
+  global scan_block
+  set net [$iterm getNet]
+  if {$net eq "NULL"} {
+    set net [odb::dbNet_create $scan_block "[[$iterm getInst] getName]_scan"]
+    $iterm connect $net
+  }
+  return $net
+}
+
+# Drives an output port from a net. The RTL ties scan outputs low, so a port buffer gets the
+# new net on its input, and the tie is removed once it drives nothing.
+proc drive_port {bterm net} {
+  set old [$bterm getNet]
+  if {$old ne "NULL"} {
+    foreach driver [$old getITerms] {
+      if {![$driver isOutputSignal]} {
+        continue
+      }
+      set inst [$driver getInst]
+      if {[string match BUF* [[$inst getMaster] getName]]} {
+        set input [$inst findITerm A]
+        set tie_net [$input getNet]
+        $input disconnect
+        $input connect $net
+        remove_floating $tie_net
+        return
+      }
+    }
+    $bterm disconnect
+    remove_floating $old
+  }
+  $bterm connect $net
+}
+
+proc remove_floating {net} {
+  if {$net eq "NULL" || [llength [$net getBTerms]]} {
+    return
+  }
+  set loads 0
+  foreach iterm [$net getITerms] {
+    if {[$iterm isInputSignal]} {
+      incr loads
+    }
+  }
+  if {$loads} {
+    return
+  }
+  foreach iterm [$net getITerms] {
+    set inst [$iterm getInst]
+    $iterm disconnect
+    if {[string match TIE* [[$inst getMaster] getName]]} {
+      odb::dbInst_destroy $inst
+    }
+  }
+  odb::dbNet_destroy $net
+}
+
+# Scan flops by clock
+set flops [dict create]
+foreach inst [$block getInsts] {
+  if {![string match SDFH* [[$inst getMaster] getName]]} {
+    continue
+  }
+  dict lappend flops [clock_root [$inst findITerm CLK]] $inst
+}
+
+# Chains by clock, with their port locations
+set chains [dict create]
+foreach chain $::env(SCAN_CHAINS) {
+  lassign [split $chain :] clock in_name out_name
+  set in_port [$block findBTerm $in_name]
+  set box [[lindex [$in_port getBPins] 0] getBBox]
+  set x [expr {([$box xMin] + [$box xMax]) / 2}]
+  set y [expr {([$box yMin] + [$box yMax]) / 2}]
+  dict lappend chains $clock [list $in_port [$block findBTerm $out_name] $x $y]
+}
+
+set die [$block getDieArea]
+dict for {clock ports} $chains {
+  if {![dict exists $flops $clock]} {
+    utl::error FLW 902 "No scan flops are clocked by $clock."
+  }
+  set members [dict get $flops $clock]
+  set count [llength $ports]
+
+  # Ports on the west or east edge split the flops into bands by height, else by width.
+  lassign [lindex $ports 0] in_port out_port x y
+  set sideways [expr {$x <= [$die xMin] + 2 * $dbu || $x >= [$die xMax] - 2 * $dbu}]
+  if {$sideways} {
+    set across 1
+    set along 0
+    set ports [lsort -integer -decreasing -index 3 $ports]
+    set start_low [expr {$x < ([$die xMin] + [$die xMax]) / 2}]
+    set band_order -decreasing
+  } else {
+    set across 0
+    set along 1
+    set ports [lsort -integer -increasing -index 2 $ports]
+    set start_low [expr {$y < ([$die yMin] + [$die yMax]) / 2}]
+    set band_order -increasing
+  }
+
+  set placed {}
+  foreach inst $members {
+    lappend placed [list $inst {*}[$inst getLocation]]
+  }
+  set placed [lsort -integer $band_order -index [expr {$across + 1}] $placed]
+  set per_chain [expr {int(ceil(double([llength $placed]) / $count))}]
+
+  for {set k 0} {$k < $count} {incr k} {
+    lassign [lindex $ports $k] in_port out_port
+    set band [lrange $placed [expr {$k * $per_chain}] [expr {($k + 1) * $per_chain - 1}]]
+
+    # Serpentine in an even number of strips about 2 um wide, so the chain starts and ends
+    # at the port edge.
+    set first [lindex $band 0 [expr {$across + 1}]]
+    set last [lindex $band end [expr {$across + 1}]]
+    set strips [expr {max(2, 2 * round(abs($last - $first) / (4.32 * $dbu)))}]
+    set strip_width [expr {max(1.0, double(abs($last - $first)) / $strips)}]
+    set ordered {}
+    for {set s 0} {$s < $strips} {incr s} {
+      set strip {}
+      foreach entry $band {
+        set offset [expr {abs([lindex $entry [expr {$across + 1}]] - $first)}]
+        if {min(int($offset / $strip_width), $strips - 1) == $s} {
+          lappend strip $entry
+        }
+      }
+      set forward [expr {($s % 2 == 0) == $start_low}]
+      set strip [lsort -integer [expr {$forward ? "-increasing" : "-decreasing"}] \
+        -index [expr {$along + 1}] $strip]
+      lappend ordered {*}$strip
+    }
+
+    set previous [port_net $in_port]
+    foreach entry $ordered {
+      set inst [lindex $entry 0]
+      [$inst findITerm SI] connect $previous
+      set previous [output_net [$inst findITerm QN]]
+    }
+    drive_port $out_port $previous
+    utl::info FLW 903 "Chain [$in_port getName] to [$out_port getName]: [llength $ordered] flops on $clock."
+  }
+}
