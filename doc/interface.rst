@@ -290,7 +290,10 @@ a transfer by request and acknowledge, with the data held still while it
 crosses. ``controls_pending`` is set from the change until the core has
 acknowledged. After a core reset the core keeps ``issue_ready`` low until the
 first transfer has landed, so a throttle set before the reset is in force for
-the first op after it. After a ring reset the core runs on with its old copy
+the first op after it. This holds for every write that lands at least two
+``ring_clk`` cycles (20 ns) before ``rst_n`` rises. A write that lands closer to
+the release races it across the clock domains, and may take effect a few
+cycles after ``issue_ready`` has risen. After a ring reset the core runs on with its old copy
 until the reset values arrive.
 
 Scan

@@ -160,6 +160,10 @@
   int last_latency = 0;
   realtime last_clk_edge = 0.0;
 
+  // The 16-cycle bound on issue_ready after a core reset holds only with the ring out of reset
+  bit ready_waits_for_ring = 1'b0;
+  int ring_release_edges = 0;
+
   // Directed expectations and MOPA acceptance times for the rate figure
   bit record_mopa = 1'b0;
   longint mopa_cycles[$];
@@ -324,9 +328,11 @@
         if (result_valid)
           fail("result_valid high during or right after a core reset");
       end
+      if (rst_n && ring_release_edges < 3)
+        ready_waits_for_ring = 1'b1;
       if (issue_ready && rst_n) begin
         $display("issue_ready rose %0d cycles after rst_n rose", released_edges - 1);
-        if (released_edges - 1 > READY_AFTER_RESET_BOUND)
+        if (released_edges - 1 > READY_AFTER_RESET_BOUND && !ready_waits_for_ring)
           fail($sformatf("issue_ready rose %0d cycles after rst_n rose, bound %0d", released_edges - 1, READY_AFTER_RESET_BOUND));
         core_closed = 1'b0;
         if (issue_valid)
@@ -368,6 +374,7 @@
       core_closed = 1'b1;
       closed_edges = 1;
       released_edges = 0;
+      ready_waits_for_ring = 1'b0;
       ports_checked = 1'b1;
       core_reset_taken();
     end
@@ -391,6 +398,7 @@
 
   always @(posedge ring_clk) begin
     ring_seen = ring_out;
+    ring_release_edges = ring_rst_n ? ring_release_edges + 1 : 0;
     if (ring_closed && !ring_rst_n) begin
       ring_closed_edges++;
       if (ring_closed_edges >= 2 && ring_out !== IDLE_FLIT)
@@ -1019,6 +1027,63 @@
     if (rate < real'(MULTS_PER_CELL) / 4.0)
       fail($sformatf("MOPA rate %0.3f after ring reset, throttle should be back to 0", rate));
     wait_drained();
+
+    core_reset_in_ring_reset();
+  endtask
+
+  // A core reset that ends inside a ring reset waits for the reset values of the power controls
+  task automatic core_reset_in_ring_reset();
+    int baseline;
+    int latency;
+    int waited;
+
+    read_behind_mopa(baseline);
+    ring_write(REG_POWER_CTRL, 32'h9);
+    wait_controls();
+    wait_drained();
+
+    // Core released first
+    next_cycle();
+    rst_n = 1'b0;
+    repeat (2) @(posedge ring_clk);
+    #(RING_DRIVE_NS) ring_rst_n = 1'b0;
+    repeat (6) @(posedge ring_clk);
+    next_cycle();
+    rst_n = 1'b1;
+    for (int n = 0; n < 64; n++) begin
+      next_cycle();
+      if (issue_ready) begin
+        fail($sformatf("issue_ready high %0d cycles after rst_n rose, with the ring still in reset", n + 1));
+        break;
+      end
+    end
+
+    // Ring released
+    @(posedge ring_clk);
+    #(RING_DRIVE_NS) ring_rst_n = 1'b1;
+    waited = 0;
+    while (!issue_ready && waited < 2000) begin
+      next_cycle();
+      waited++;
+    end
+    if (!issue_ready)
+      fail("issue_ready never rose after the ring left reset");
+    else if (ring_release_edges < 3)
+      fail($sformatf("issue_ready rose %0d ring_clk edges after ring_rst_n rose, before the endpoint left reset",
+                     ring_release_edges));
+    else if (ring_release_edges > 8)
+      fail($sformatf("issue_ready rose %0d ring_clk edges after ring_rst_n rose, bound 8", ring_release_edges));
+    wait_open();
+
+    // Throttle back at 0
+    read_behind_mopa(latency);
+    $display("read behind 16 MOPA after a core reset inside a ring reset: %0d cycles, %0d at throttle 0", latency, baseline);
+    if (latency - baseline >= 8)
+      fail($sformatf("throttle written before a ring reset still in force after it: read behind 16 MOPA took %0d cycles, %0d at throttle 0",
+                     latency, baseline));
+    ring_expect(REG_POWER_CTRL, 32'h1, '1, "POWER_CTRL after a core reset inside a ring reset");
+    wait_controls();
+    check_counters("after a core reset inside a ring reset");
   endtask
 
   // Latency of a read behind 16 back-to-back MOPA into another ZA tile
@@ -1207,7 +1272,40 @@
       fail($sformatf("throttle 0 gives %0.4f MOPA per cycle", rate));
     source.read_rows(3);
     wait_drained();
+
+    // Two POWER_CTRL writes close together
+    // A write that lands during a transfer starts another, so at any spacing the core ends
+    // with the last value written.
+    read_behind_mopa(baseline);
+    for (int gap = 1; gap <= 8; gap++) begin
+      power_write_pair(32'h9, 32'h1, gap);
+      ring_expect(REG_RING_STATUS, 32'h2, 32'h2, $sformatf("controls_pending after two writes %0d slots apart", gap));
+      wait_controls();
+      read_behind_mopa(throttled);
+      if (throttled - baseline >= 8)
+        fail($sformatf("POWER_CTRL written 9 then 1, %0d slots apart: read behind 16 MOPA took %0d cycles, %0d at throttle 0",
+                       gap, throttled, baseline));
+    end
     check_counters("end of ring run");
+  endtask
+
+  // Two POWER_CTRL writes gap slots apart, each answered in its own slot
+  task automatic power_write_pair(input logic [31:0] first, input logic [31:0] second, input int gap);
+    logic [47:0] flit;
+    logic [47:0] seen;
+    logic [47:0] wanted;
+    for (int slot = 0; slot <= gap + 2; slot++) begin
+      flit = slot == 0 ? make_flit(1'b0, 1'b1, 1'b0, 0, REG_POWER_CTRL, first)
+           : slot == gap ? make_flit(1'b0, 1'b1, 1'b0, 0, REG_POWER_CTRL, second) : IDLE_FLIT;
+      ring_step(flit, seen);
+      if (slot >= 2) begin
+        wanted = slot == 2 ? make_flit(1'b1, 1'b1, 1'b0, 0, REG_POWER_CTRL, first)
+               : slot == gap + 2 ? make_flit(1'b1, 1'b1, 1'b0, 0, REG_POWER_CTRL, second) : IDLE_FLIT;
+        if (seen !== wanted)
+          fail($sformatf("POWER_CTRL writes %0d slots apart: ring_out %h, expected %h", gap, seen, wanted));
+      end
+    end
+    ring_checks++;
   endtask
 
   // R1 and R2 from the design review
