@@ -57,7 +57,7 @@ tile-check-floorplan: tile-place
 tile-early: tile-place
 	signoff run signoff/mta_tile.toml --early $(TILE_RESULTS)/3_3_place_gp.odb --out $(TILE_WORK)/early
 
-# Timing of a stage's database, e.g. make tile-timing STAGE=3_place
+# Timing of a stage's database before routing, e.g. make tile-timing STAGE=5_1_grt
 STAGE ?= 3_place
 tile-timing:
 	$(TILE_FLOW) run RUN_SCRIPT=$(CURDIR)/flow/tile/report_timing.tcl REPORT_STAGE=$(STAGE) \
@@ -88,3 +88,29 @@ bench-mults2:
 	  grep -qx "BENCH PASS" $(BENCH_MULTS2)/run_$$seed.log || exit 1; \
 	  ! grep -q "BENCH FAIL" $(BENCH_MULTS2)/run_$$seed.log || exit 1; \
 	done
+
+# Own checks: reset X simulation, scan shift and cell mix. Each prints one verdict line
+# and keeps its full output in build/checks/NAME.log.
+LEVEL ?= tile
+CHECKS = $(CURDIR)/build/checks
+LEVEL_DATABASE = $(CURDIR)/build/$(LEVEL)/results/asap7/mta_$(LEVEL)/base/$(STAGE).odb
+
+run_check = mkdir -p $(CHECKS); ($(2)) > $(CHECKS)/$(1).log 2>&1; status=$$?; \
+  verdict=$$(grep -E "^[A-Z ]+ (PASS|FAIL|ERROR)" $(CHECKS)/$(1).log | tail -n 1); \
+  echo "$${verdict:-$(1): no verdict} ($(CHECKS)/$(1).log)"; \
+  [ -n "$$verdict" ] && exit $$status; exit 2
+
+.PHONY: check-reset-xsim check-scan check-cell-mix
+
+check-reset-xsim:
+	@$(call run_check,reset_xsim,scripts/check_reset_xsim.sh)
+
+# At the top, the tiles' netlist comes from their PART_STAGE database.
+PART_STAGE ?= 6_final
+check-scan:
+	@$(call run_check,scan_$(LEVEL),$(PYTHON_EXE) scripts/check_scan.py --level $(LEVEL) --stage $(STAGE) \
+	  --part-stage $(PART_STAGE))
+
+check-cell-mix:
+	@$(call run_check,cell_mix_$(LEVEL)_$(STAGE),CHECK_DESIGN=$(LEVEL_DATABASE) \
+	  openroad -exit -no_splash -threads 4 scripts/check_cell_mix.tcl)
