@@ -32,10 +32,12 @@ step model /usr/bin/python3 -m pytest -q model
 # Function at both levels
 step tile_function signoff run signoff/mta_tile.toml --only lock,design,bench --out "$out/tile_function"
 step top_function signoff run signoff/mta_top.toml --only lock,design,bench,mutants -j 8 --out "$out/top_function"
+step bench_mults2 make bench-mults2
+step reset_xsim make check-reset-xsim
 
 # Tile through global placement, then its early sign-off and floorplan targets
 step tile_place make tile-place
-step tile_early signoff run signoff/mta_tile.toml --early build/tile/results/asap7/mta_tile/base/3_3_place_gp.odb --out "$out/tile_early"
+step tile_early make tile-early
 step tile_floorplan make tile-check-floorplan
 
 # Top: early sign-off on the synthesized netlist
