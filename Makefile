@@ -57,7 +57,7 @@ tile-check-floorplan: tile-place
 tile-early: tile-place
 	signoff run signoff/mta_tile.toml --early $(TILE_RESULTS)/3_3_place_gp.odb --out $(TILE_WORK)/early
 
-# Timing of a stage's database before routing, e.g. make tile-timing STAGE=5_1_grt
+# Timing of a stage's database, e.g. make tile-timing STAGE=6_final
 STAGE ?= 3_place
 tile-timing:
 	$(TILE_FLOW) run RUN_SCRIPT=$(CURDIR)/flow/tile/report_timing.tcl REPORT_STAGE=$(STAGE) \

@@ -7,3 +7,12 @@ tile_r2,tile,cts,-0.0032,-0.0054,0.0059,,,3314,1646 hold buffers (3.6% of cell a
 tile_r3,tile,synth,,,,,,2778.7,new cell RTL: 21542 cells and 1806 flops; rebuild had given 46.6% SLVT
 tile_r3,tile,place,-0.0014,-0.0031,-0.0264,,,2966,SLVT and scan flops released only for repair; hold ideal and unrepaired
 tile_r3,tile,cts,-0.0006,-0.0011,0.0048,,,3164,1747 hold buffers (4.1% of cell area)
+tile_r3,tile,grt,0.0000,0.0000,0.0100,0,,3167,global-route parasitics; 1766 hold buffers (4.1%); 107 SLVT cells
+tile_r3,tile,final,0.0084,0.0000,0.0077,0,0,3167,extracted per corner; stock IR report 2.38% at SS; util 55.4%
+top_r0,top,floorplan,,,,,,,stand-in netlist and tile abstract; pdngen PDN-0179 in 8 channels until M8 went into a second grid pass in phase with the M6 bars
+top_r1,top,synth,,,,,,2731,20712 cells (19262 without buffers and ties) and 4800 flops; tile kept a black box by a canonicalize hook after slang flattened it into 156291 cells
+top_r2,top,place,-0.945,-857.080,-0.001,,,,tile abstract from the tile floorplan; decode registers pulled to the south strip and dispatch logic split across the die; utilization 49.0%
+tile_r4,tile,place,-0.0021,-0.0021,-0.0264,,,2970,outline 108.0 x 54.0 um; hold ideal and unrepaired
+tile_r4,tile,cts,-0.0056,-0.0346,0.0051,,,,1781 hold buffers after the tree
+tile_r4,tile,grt,0.0000,0.0000,0.0100,0,,3173,util 57.8%; M5 straps every 2.7 um
+tile_r4,tile,final,0.0163,0.0000,0.0008,0,0,3173,sign-off slack +16.8/+0.7 ps; IR 0.124% at 11.4 mW (stock report 1.32% at SS)

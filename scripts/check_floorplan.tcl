@@ -198,9 +198,12 @@ if {"layers" in $groups} {
     }
     set wire [$net getWire]
     if {$wire ne "NULL"} {
-      foreach shape [$wire getShapes] {
-        if {![$shape isVia] && [[$shape getTechLayer] getRoutingLevel] > $limit} {
-          fail "net [$net getName] is routed on [[$shape getTechLayer] getName]"
+      set decoder [odb::dbWireDecoder]
+      $decoder begin $wire
+      while {[$decoder next] != $odb::dbWireDecoder_END_DECODE} {
+        set layer [$decoder getLayer]
+        if {$layer ne "NULL" && [$layer getRoutingLevel] > $limit} {
+          fail "net [$net getName] is routed on [$layer getName]"
           break
         }
       }

@@ -17,6 +17,7 @@ export REPAIR_CELLS = SDFH* *_ASAP7_75t_SL
 
 # Scan
 export SCAN_ENABLE_PORT = scan_en
+export SCAN_PORT_BUFFER = BUFx2_ASAP7_75t_L A Y
 
 # Reports
 # Timing is reported by our own make target, which saves about half a minute a stage.

@@ -63,9 +63,11 @@ proc output_net {iterm} {
   return $net
 }
 
-# Drives an output port from a net. The RTL ties scan outputs low, so a port buffer gets the
-# new net on its input, and the tie is removed once it drives nothing.
+# Drives an output port from a net through a port buffer. The RTL ties scan outputs low, so
+# the port buffer, if buffer_ports gave one, gets the new net on its input and the tie goes
+# once it drives nothing. Otherwise we add the buffer next to the port.
 proc drive_port {bterm net} {
+  global scan_block
   set old [$bterm getNet]
   if {$old ne "NULL"} {
     foreach driver [$old getITerms] {
@@ -85,7 +87,21 @@ proc drive_port {bterm net} {
     $bterm disconnect
     remove_floating $old
   }
-  $bterm connect $net
+
+  lassign $::env(SCAN_PORT_BUFFER) cell input output
+  set name [string map {[ _ ] ""} [$bterm getName]]
+  set buffer [odb::dbInst_create $scan_block [[ord::get_db] findMaster $cell] ${name}_buffer]
+  [$buffer findITerm $input] connect $net
+  set port_net [odb::dbNet_create $scan_block ${name}_port]
+  [$buffer findITerm $output] connect $port_net
+  $bterm connect $port_net
+
+  set box [[lindex [$bterm getBPins] 0] getBBox]
+  set core [$scan_block getCoreArea]
+  set x [expr {min(max(([$box xMin] + [$box xMax]) / 2, [$core xMin]), [$core xMax] - [[$buffer getMaster] getWidth])}]
+  set y [expr {min(max(([$box yMin] + [$box yMax]) / 2, [$core yMin]), [$core yMax] - [[$buffer getMaster] getHeight])}]
+  $buffer setLocation $x $y
+  $buffer setPlacementStatus PLACED
 }
 
 proc remove_floating {net} {

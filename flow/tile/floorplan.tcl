@@ -25,18 +25,19 @@ set scan_area [expr {$flop_count * double([$scan_flop getWidth] - [$plain_flop g
 
 # Outline
 # The 58% holds for the finished tile, so we allow for what placement repair, the clock tree,
-# taps and hold buffers add to the scan netlist. The tile is about twice as wide as it is tall,
-# which gives the array of two columns and four rows its near-square shape.
-set growth 1.10
+# taps and hold buffers add to the scan netlist: 8.8% in the first routed run. The tile is
+# about twice as wide as it is tall, which gives the array of two columns and four rows its
+# near-square shape.
+set growth 1.09
 set aspect 0.495
 set margin 1.08
 set core_area [expr {($cell_area + $scan_area) * $growth / ($::env(TILE_UTILIZATION) / 100.0)}]
-set core_width [expr {sqrt($core_area / $aspect)}]
-set core_height [expr {$core_width * $aspect}]
 
-# Die width on a 0.432 um grid (sites, M1 and M5 tracks); height on 2.16 um (rows and M4 tracks).
-set die_width [expr {ceil(($core_width + 2 * $margin) / 0.432) * 0.432}]
-set die_height [expr {ceil(($core_height + 2 * $margin) / 2.16) * 2.16}]
+# Height on a 2.16 um grid (rows and M4 tracks), then the width on a 0.432 um grid (sites,
+# M1 and M5 tracks) takes up what the rounding left.
+set die_height [expr {round((sqrt($core_area * $aspect) + 2 * $margin) / 2.16) * 2.16}]
+set core_height [expr {$die_height - 2 * $margin}]
+set die_width [expr {ceil(($core_area / $core_height + 2 * $margin) / 0.432) * 0.432}]
 puts "Tile: [format %.0f $cell_area] um2 of cells, $flop_count flops,\
   [format %.0f $scan_area] um2 for scan, outline [format %.3f $die_width] x [format %.3f $die_height] um"
 

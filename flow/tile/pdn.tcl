@@ -14,9 +14,10 @@ add_pdn_stripe -grid tile -layer M1 -width 0.018 -pitch 0.54 -offset 0 -followpi
 add_pdn_stripe -grid tile -layer M2 -width 0.018 -pitch 0.54 -offset 0 -followpins
 
 # Straps
-# A VDD and VSS pair every 5.4 um (20 rows) on both layers keeps the drop far inside the
-# tile's 0.5% share and costs about 6% of M5 and 12% of M6 tracks.
-add_pdn_stripe -grid tile -layer M5 -width 0.12 -spacing 0.072 -pitch 5.4 -offset 0.3
+# The 18 nm M1 and M2 rails are fed only where an M5 strap crosses them, so M5 pairs stand
+# every 2.7 um. Against 5.4 um this halved the drop at SS in the flow's own report, and it
+# costs little, since signals use under a tenth of M5.
+add_pdn_stripe -grid tile -layer M5 -width 0.12 -spacing 0.072 -pitch 2.7 -offset 0.3
 add_pdn_stripe -grid tile -layer M6 -width 0.288 -spacing 0.096 -pitch 5.4 -offset 0.513
 
 add_pdn_connect -grid tile -layers {M1 M2}

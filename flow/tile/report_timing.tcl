@@ -2,7 +2,16 @@
 
 source $::env(SCRIPTS_DIR)/load.tcl
 load_design $::env(REPORT_STAGE).odb $::env(REPORT_STAGE).sdc
-estimate_parasitics -placement
+# Extracted parasitics once routed, one reading a corner; global route or placement before
+if {[string match 6_* $::env(REPORT_STAGE)]} {
+  foreach corner {slow fast} {
+    read_spef -corner $corner $::env(RESULTS_DIR)/6_final.spef
+  }
+} elseif {[string match 5_* $::env(REPORT_STAGE)]} {
+  estimate_parasitics -global_routing
+} else {
+  estimate_parasitics -placement
+}
 
 report_tns -digits 1
 report_wns -digits 1
