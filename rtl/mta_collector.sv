@@ -9,7 +9,7 @@ module mta_collector
   input  logic                                     clk,
   input  logic                                     rst_n,
   input  logic                                     scan_en,
-  input  logic                                     read_dispatch,
+  input  logic                                     read_dispatched,
   input  logic [CELL_COLS_PER_TILE*GROUP_BITS-1:0] west_read,
   input  logic [CELL_COLS_PER_TILE*GROUP_BITS-1:0] east_read,
   output logic                                     slice_valid,
@@ -22,14 +22,16 @@ module mta_collector
   localparam int EAST_ARRIVAL = WEST_ARRIVAL + 1;
 
   // Read markers
-  logic [EAST_ARRIVAL:0] marker;
+  // Marker k is set k + 1 cycles after its read's dispatch. Decode hands us the read a
+  // cycle after dispatch, already registered, so our line starts at stage 1.
+  logic [EAST_ARRIVAL:1] marker;
 
   always_ff @(posedge clk) begin
     if (!rst_n) begin
       marker <= '0;
       slice_valid <= 1'b0;
     end else begin
-      marker <= {marker[EAST_ARRIVAL-1:0], read_dispatch};
+      marker <= {marker[EAST_ARRIVAL-1:1], read_dispatched};
       slice_valid <= marker[EAST_ARRIVAL];
     end
   end

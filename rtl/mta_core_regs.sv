@@ -45,6 +45,7 @@ module mta_core_regs (
 
   // EVT_OPS, EVT_MOPA, EVT_STALLS, EVT_BACKPRESSURE and EVT_DROPPED, in address order
   localparam int COUNTERS = 5;
+  localparam int EVENT_DROPPED = 4;
 
   // Power control copy
   // The copy is taken on each rising edge of the synchronized request, and again
@@ -94,6 +95,23 @@ module mta_core_regs (
   assign access_start = access_seen & ~access_ack;
   assign write_strobe = access_start & access_write & rst_n;
 
+  // Event copies
+  // We count and flag from registered copies of the events, a cycle late, so that the
+  // dispatch decision ends at these registers. Nothing reads the counters faster than
+  // the ring, so the lag never shows.
+  logic [COUNTERS-1:0] events;
+  logic unsupported_seen;
+
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      events <= '0;
+      unsupported_seen <= 1'b0;
+    end else begin
+      events <= {drop_event, backpressure_event, stall_event, mopa_event, accept_event};
+      unsupported_seen <= unsupported_event;
+    end
+  end
+
   // Error flags
   logic reserved_op;
   logic unsupported_read;
@@ -106,16 +124,13 @@ module mta_core_regs (
       reserved_op <= 1'b0;
       unsupported_read <= 1'b0;
     end else begin
-      reserved_op <= drop_event | (reserved_op & ~(error_write & access_wdata[0]));
-      unsupported_read <= unsupported_event | (unsupported_read & ~(error_write & access_wdata[1]));
+      reserved_op <= events[EVENT_DROPPED] | (reserved_op & ~(error_write & access_wdata[0]));
+      unsupported_read <= unsupported_seen | (unsupported_read & ~(error_write & access_wdata[1]));
     end
   end
 
   // Event counters
-  logic [COUNTERS-1:0] events;
   logic [31:0] counter [COUNTERS];
-
-  assign events = {drop_event, backpressure_event, stall_event, mopa_event, accept_event};
 
   for (genvar k = 0; k < COUNTERS; k++) begin : g_counter
     always_ff @(posedge clk) begin

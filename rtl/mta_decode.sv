@@ -2,7 +2,9 @@
 // the head into the feeders, drop it (reserved kinds), or hold it: a slice read waits
 // one cycle behind a write that overlaps it, any read waits while the result queue has
 // no free slot, and an outer product waits for the throttle. With two multipliers a
-// cell an outer product goes out twice, the second time with the pass bit set.
+// cell an outer product goes out twice, the second time with the pass bit set. The
+// hazard, the credit and the throttle are registers worked out a cycle ahead, so the
+// dispatch decision is a few gates from registers.
 
 module mta_decode
   import mta_pkg::*;
@@ -13,18 +15,19 @@ module mta_decode
   // Operand queue head
   input  logic                 head_valid,
   input  logic [31:0]          head_op,
+  input  logic [31:0]          follow_op,
   output logic                 head_take,
 
   // Power controls
   input  logic [1:0]           throttle,
 
   // Result slots
-  input  logic                 result_take,
+  input  logic                 result_taken,
   output logic [7:0]           result_level,
 
   // Dispatch
   output logic                 array_dispatch,
-  output logic                 read_dispatch,
+  output logic                 read_dispatched,
   output logic [CTRL_BITS-1:0] ctrl,
   output logic [ROWS-1:0]      row_enable,
   output logic [COLS-1:0]      col_enable,
@@ -84,28 +87,41 @@ module mta_decode
   assign row_set = (is_write_h | is_read_h) ? slice_onehot : rmask;
   assign col_set = is_write_v ? slice_onehot : cmask;
 
+  // Entry behind the head, which becomes the head when the head is taken
+  logic [3:0] follow_kind;
+  logic [1:0] follow_za;
+  logic [2:0] follow_slice;
+  logic [COLS-1:0] follow_cmask;
+  logic follow_is_read_h;
+
+  assign follow_kind = follow_op[OP_KIND_LSB +: 4];
+  assign follow_za = follow_op[OP_ZA_LSB +: 2];
+  assign follow_slice = follow_op[OP_SLICE_LSB +: 3];
+  assign follow_cmask = follow_op[OP_CMASK_LSB +: COLS];
+  assign follow_is_read_h = follow_kind == KIND_READ_H;
+
+  // Ignored fields behind the head
+  logic [14:0] follow_fields_unused;
+
+  assign follow_fields_unused = {follow_op[23:11], follow_op[7:6]};
+
   // Scoreboard
   // Cells sample a read one cycle after its bus registers load but write two cycles
   // after, so a read dispatched right behind an overlapping write would miss it. Only
-  // the write dispatched in the last cycle can be overtaken.
-  logic last_write;
-  logic [1:0] last_za;
-  logic [ROWS-1:0] last_rows;
-  logic [COLS-1:0] last_cols;
+  // the write dispatched in the last cycle can be overtaken, and the op then at the
+  // head is the entry that followed it. We compare the two while the write is still at
+  // the head and register the answer.
+  logic follow_overlap;
   logic hazard;
 
-  assign hazard = is_read_h & last_write & (last_za == za) & (|(last_rows & row_set)) & (|(last_cols & col_set));
+  assign follow_overlap = follow_is_read_h & (follow_za == za) & row_set[follow_slice] & (|(col_set & follow_cmask));
 
   // Result slots in use, counting reads still in the array
   logic credit;
 
-  assign credit = result_level < 8'(RESULT_SLOTS);
-
   // Throttle
   logic [2:0] throttle_wait;
   logic throttle_open;
-
-  assign throttle_open = throttle_wait == 3'd0;
 
   // Second beat of an outer product
   logic dispatch;
@@ -124,6 +140,7 @@ module mta_decode
   end
 
   // Dispatch decision
+  logic read_dispatch;
   logic [2:0] ctrl_op;
 
   assign dispatch = head_valid & (second_beat | (~hazard & (~is_read | credit) & (~is_mopa | throttle_open)));
@@ -151,27 +168,37 @@ module mta_decode
   assign row_enable = array_dispatch ? row_set : '0;
   assign col_enable = array_dispatch ? col_set : '0;
 
+  // Result slot count
+  // We count a read from the cycle after its dispatch and a take from the cycle after
+  // the take, both from registers. The credit for the next cycle adds this cycle's read
+  // at once, so two reads never share the last slot, and it sees a take a cycle late,
+  // which only holds a read back.
+  logic [7:0] level_next;
+
+  assign level_next = result_level + 8'(read_dispatched) - 8'(result_taken);
+
   // Scoreboard, credit and throttle state
   always_ff @(posedge clk) begin
     if (!rst_n) begin
-      last_write <= 1'b0;
+      hazard <= 1'b0;
+      read_dispatched <= 1'b0;
       result_level <= '0;
+      credit <= 1'b1;
       throttle_wait <= '0;
+      throttle_open <= 1'b1;
     end else begin
-      last_write <= dispatch & is_write;
-      result_level <= result_level + 8'(read_dispatch) - 8'(result_take);
+      hazard <= head_take & is_write & follow_overlap;
+      read_dispatched <= read_dispatch;
+      result_level <= level_next;
+      credit <= read_dispatch ? (level_next < 8'(RESULT_SLOTS - 1)) : (level_next < 8'(RESULT_SLOTS));
       if (dispatch && is_mopa && !second_beat) begin
         throttle_wait <= 3'((4'd1 << throttle) - 4'd1);
+        throttle_open <= throttle == 2'd0;
       end else if (!throttle_open) begin
         throttle_wait <= throttle_wait - 3'd1;
+        throttle_open <= throttle_wait == 3'd1;
       end
     end
-  end
-
-  always_ff @(posedge clk) begin
-    last_za <= za;
-    last_rows <= row_set;
-    last_cols <= col_set;
   end
 
   // Events

@@ -2,7 +2,9 @@
 // entries in bank 0 and odd entries in bank 1. Reads go to the banks in order and take
 // priority, so a write that lands on the bank being read waits one cycle in a write
 // buffer. A two-entry prefetch buffer holds the head and the entry behind it, and an
-// entry that finds the SRAMs empty goes straight into the prefetch buffer.
+// entry that finds the SRAMs empty goes straight into the prefetch buffer. We also
+// offer the entry that becomes the head when the head is taken, so that a reader can
+// look one entry ahead.
 
 module mta_queue #(
   parameter int WIDTH = 256
@@ -14,6 +16,7 @@ module mta_queue #(
   input  logic [WIDTH-1:0] in_data,
   output logic             out_valid,
   output logic [WIDTH-1:0] out_data,
+  output logic [WIDTH-1:0] follow_data,
   input  logic             out_take
 );
 
@@ -112,6 +115,7 @@ module mta_queue #(
 
   assign out_valid = head_valid;
   assign out_data = head_data;
+  assign follow_data = next_valid ? next_data : arrival_data;
 
   // Pointers, write buffer and read in flight
   always_ff @(posedge clk) begin

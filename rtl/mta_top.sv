@@ -1,8 +1,9 @@
 // Helmsley-MTA top. Ops enter through the issue register and the operand queue, decode
 // sends them through the row and column feeders into the 4 x 2 array of tiles as a
 // diagonal wavefront, and slices read from the bottom tile row are collected into the
-// result queue. The register ring endpoint runs on ring_clk and reaches the core's
-// registers and power controls through request and acknowledge handshakes.
+// result queue and leave through a result register with a skid slot. The register ring
+// endpoint runs on ring_clk and reaches the core's registers and power controls through
+// request and acknowledge handshakes.
 
 module mta_top
   import mta_pkg::*;
@@ -134,6 +135,7 @@ module mta_top
   logic head_valid;
   logic head_take;
   logic [ENTRY_BITS-1:0] head_entry;
+  logic [ENTRY_BITS-1:0] follow_entry;
 
   mta_queue #(
     .WIDTH(ENTRY_BITS)
@@ -145,24 +147,35 @@ module mta_top
     .in_data(issue_entry),
     .out_valid(head_valid),
     .out_data(head_entry),
+    .follow_data(follow_entry),
     .out_take(head_take)
   );
 
+  logic [2*VECTOR_BITS-1:0] follow_vectors_unused;
+
+  assign follow_vectors_unused = follow_entry[2*VECTOR_BITS-1:0];
+
   // Ops held between acceptance and dispatch
+  // We count a dispatch from the cycle after it, so issue_ready may stay low one cycle
+  // longer than it has to, and never lets a 129th op in.
+  logic head_taken;
+
   always_ff @(posedge clk) begin
     if (!control_rst_n) begin
+      head_taken <= 1'b0;
       op_level <= '0;
     end else begin
-      op_level <= op_level + 8'(accept) - 8'(head_take);
+      head_taken <= head_take;
+      op_level <= op_level + 8'(accept) - 8'(head_taken);
     end
   end
 
   // Decode and scoreboard
   logic [1:0] throttle;
-  logic result_take;
+  logic result_taken;
   logic [7:0] result_level;
   logic array_dispatch;
-  logic read_dispatch;
+  logic read_dispatched;
   logic [CTRL_BITS-1:0] dispatch_ctrl;
   logic [ROWS-1:0] dispatch_row_enable;
   logic [COLS-1:0] dispatch_col_enable;
@@ -176,12 +189,13 @@ module mta_top
     .rst_n(control_rst_n),
     .head_valid(head_valid),
     .head_op(head_entry[2*VECTOR_BITS +: OP_WORD_BITS]),
+    .follow_op(follow_entry[2*VECTOR_BITS +: OP_WORD_BITS]),
     .head_take(head_take),
     .throttle(throttle),
-    .result_take(result_take),
+    .result_taken(result_taken),
     .result_level(result_level),
     .array_dispatch(array_dispatch),
-    .read_dispatch(read_dispatch),
+    .read_dispatched(read_dispatched),
     .ctrl(dispatch_ctrl),
     .row_enable(dispatch_row_enable),
     .col_enable(dispatch_col_enable),
@@ -454,7 +468,7 @@ module mta_top
     .clk(clk),
     .rst_n(control_rst_n),
     .scan_en(scan_en),
-    .read_dispatch(read_dispatch),
+    .read_dispatched(read_dispatched),
     .west_read(read_chain[TILE_ROWS][0]),
     .east_read(read_chain[TILE_ROWS][1]),
     .slice_valid(slice_valid),
@@ -463,6 +477,9 @@ module mta_top
 
   // Result queue
   logic result_head_valid;
+  logic result_pop;
+  logic [VECTOR_BITS-1:0] result_head_data;
+  logic [VECTOR_BITS-1:0] result_follow_unused;
 
   mta_queue #(
     .WIDTH(VECTOR_BITS)
@@ -473,12 +490,66 @@ module mta_top
     .in_valid(slice_valid),
     .in_data(slice_data),
     .out_valid(result_head_valid),
-    .out_data(result_data),
-    .out_take(result_take)
+    .out_data(result_head_data),
+    .follow_data(result_follow_unused),
+    .out_take(result_pop)
   );
 
-  assign result_valid = core_port_gate & result_head_valid;
+  // Result register and skid slot
+  // The queue hands its head on whenever the skid slot is empty, and a slice that
+  // meets a full result register waits in the slot. result_ready then only chooses
+  // between holding the result register and loading it, and stays off the queue's
+  // SRAM controls and prefetch buffer.
+  logic result_held;
+  logic skid_valid;
+  logic [VECTOR_BITS-1:0] skid_data;
+  logic result_take;
+  logic result_load;
+  logic result_next_valid;
+
+  assign result_pop = result_head_valid & ~skid_valid;
+  assign result_valid = core_port_gate & result_held;
   assign result_take = result_valid & result_ready;
+  assign result_load = result_take | ~result_held;
+  assign result_next_valid = skid_valid | result_head_valid;
+
+  always_ff @(posedge clk) begin
+    if (!control_rst_n) begin
+      result_held <= 1'b0;
+      skid_valid <= 1'b0;
+      result_taken <= 1'b0;
+    end else begin
+      result_held <= ~result_load | result_next_valid;
+      skid_valid <= ~result_load & result_next_valid;
+      result_taken <= result_take;
+    end
+  end
+
+  logic skid_clk;
+
+  mta_clock_gate u_skid_gate (
+    .clk(clk),
+    .enable(result_pop),
+    .test_enable(scan_en),
+    .gated_clk(skid_clk)
+  );
+
+  always_ff @(posedge skid_clk) begin
+    skid_data <= result_head_data;
+  end
+
+  logic result_clk;
+
+  mta_clock_gate u_result_gate (
+    .clk(clk),
+    .enable(result_load & result_next_valid),
+    .test_enable(scan_en),
+    .gated_clk(result_clk)
+  );
+
+  always_ff @(posedge result_clk) begin
+    result_data <= skid_valid ? skid_data : result_head_data;
+  end
 
   // Back-pressure is counted a cycle late, to keep result_ready off the counter.
   logic backpressure;
