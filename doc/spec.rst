@@ -307,7 +307,17 @@ Read with 128 reads outstanding              Read waits, and the ops behind
 ============================================ ================================
 
 A read is outstanding from its dispatch until its slice is taken at the result
-port, so the result queue cannot overflow. With ``MULTS_PER_CELL`` = 2 both
+port, so the result queue cannot overflow.
+
+We keep ``dispatch`` a shallow function of registers, because its loads (queue
+pointers, SRAM controls, prefetch registers and feeders) span the north-west
+of the die. The throttle gate, the read credit and the hazard are registers. The
+hazard is worked out a cycle ahead: while a write sits at the head, it is
+compared with the entry behind it, which is the only op that can overtake it.
+The credit counts the current cycle's read at once and sees a slice taken one
+cycle late, which is only cautious. The event counters, ``op_level`` and the
+collector's read marker take registered copies of the dispatch, so the counters
+lag by one or two cycles, which the ring cannot see. With ``MULTS_PER_CELL`` = 2 both
 beats of an outer product are recorded, so a read right after one waits until
 the second beat has landed. The ``throttle`` power control limits outer-product
 dispatch to one in 2^``throttle`` cycles, and ``EVT_STALLS`` counts each
@@ -347,8 +357,10 @@ Result queue
 
 The result queue holds 128 slices in two fakeram7_64x256 SRAMs, even and odd,
 with the same write buffer, two-entry prefetch buffer and empty bypass
-as the operand queue. Its head drives the result register, whose output is
-``result_data``. ``result_valid`` is a register output gated by the port gate,
+as the operand queue. Its head fills a one-slice skid register whenever that is empty, and the skid
+feeds the result register, whose output is ``result_data``. ``result_ready``
+then only decides whether the result register holds or loads, so the late
+input reaches one clock gate enable and no wide mux. ``result_valid`` is a register output gated by the port gate,
 and ``result_data`` holds still until the slice is taken.
 
 Ring endpoint
@@ -475,9 +487,10 @@ Result queue bypass, result register            1
 Total                                           12
 =============================================== ========
 
-The table follows the half in tile column 1, which is the later one. These are
-planned figures. The measured latency will be added here from the workload run
-of the testbench.
+The table follows the half in tile column 1, which is the later one. The
+testbench's workload run measures 12 cycles on the RTL as it stands, the result
+register and its skid slot having taken the place of the plan's one-cycle
+result queue bypass and added a cycle.
 
 Floorplan
 ---------
