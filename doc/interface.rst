@@ -59,7 +59,9 @@ Ring reset
 ``ring_rst_n`` is synchronized into ``ring_clk`` the same way, with its own port
 gate. From the first ``ring_clk`` edge after ``ring_rst_n`` falls until the
 endpoint leaves reset, ``ring_out`` is held idle (all zeros) and ``ring_in`` is
-ignored. The endpoint leaves reset on the third ``ring_clk`` edge after
+ignored. As with the core, ``ring_out`` is unknown at power-up until
+``ring_clk`` has run for two edges with ``ring_rst_n`` low. The endpoint leaves
+reset on the third ``ring_clk`` edge after
 ``ring_rst_n`` rises (two synchronizer stages and the port gate), so the first
 flit that it acts on is the one sampled at the fourth edge. A ring reset alone
 returns the ring-domain registers to their reset values, cancels an access that

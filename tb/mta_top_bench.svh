@@ -392,7 +392,9 @@
   logic [47:0] ring_seen = '0;
   bit ring_closing = 1'b0;
   bit ring_closed = 1'b1;
-  int ring_closed_edges = 0;
+  // At power-up ring_rst_n has no falling edge, so the synchronizer clears only on the
+  // first edge and the port gate on the second; ring_out is defined from then on.
+  int ring_closed_edges = -1;
 
   always @(negedge ring_rst_n) ring_closing = 1'b1;
 
