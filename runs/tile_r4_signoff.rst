@@ -33,6 +33,7 @@ record                  no row          written
 
 Notes from the run: DRC ran on 36 of 66 windows, and 16,387 markers fell in the 14 rules that
 stock blocks break too. The one surviving mutant of the tile's draw is in ``mta_cell``'s op
-decode (``op[2]`` stuck at 0 in the ``CTRL_OP_WRITE_COL`` compare), which the top's bench does
-not separate from ``CTRL_OP_ZERO`` in that cell; it is listed, and the bars are met. Hold slack
+decode (``op[2]`` stuck at 0 in the ``CTRL_OP_WRITE_COL`` compare). It makes control code 110
+act as a column write, and decode never sends 110, so no bench can see it from the ports. It is
+listed here, and the bars are met. Hold slack
 is 0.7 ps, which leaves little for flat timing of the array.
