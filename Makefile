@@ -114,3 +114,6 @@ check-scan:
 check-cell-mix:
 	@$(call run_check,cell_mix_$(LEVEL)_$(STAGE),CHECK_DESIGN=$(LEVEL_DATABASE) \
 	  openroad -exit -no_splash -threads 4 scripts/check_cell_mix.tcl)
+
+# Top-level stages and checks
+include flow/top/top.mk

@@ -16,3 +16,7 @@ tile_r4,tile,place,-0.0021,-0.0021,-0.0264,,,2970,outline 108.0 x 54.0 um; hold 
 tile_r4,tile,cts,-0.0056,-0.0346,0.0051,,,,1781 hold buffers after the tree
 tile_r4,tile,grt,0.0000,0.0000,0.0100,0,,3173,util 57.8%; M5 straps every 2.7 um
 tile_r4,tile,final,0.0163,0.0000,0.0008,0,0,3173,sign-off slack +16.8/+0.7 ps; IR 0.124% at 11.4 mW (stock report 1.32% at SS)
+top_r3,top,place,-0.732,-506.520,-0.003,,,,tile flow views; same split of decode between the strips; utilization 50.1% planned
+top_r4,top,place,,,,,,,decode region in the global placer diverged (GPL-0307): it counted 5584 um2 of fixed area in a 2389 um2 corner
+top_r5,top,place,-0.191,-25.616,0.020,,,,decode registers pre-placed in the north-west corner; 378 failing endpoints; floorplan checks pass; utilization 50.5%
+top_r6,top,place,-0.121,-4.856,0.020,,,2695,adders without the stock map: 20413 cells and no ripple half adders; 315 failing endpoints left

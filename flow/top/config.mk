@@ -1,0 +1,68 @@
+# mta_top on ASAP7
+export PROJECT_ROOT ?= $(abspath $(dir $(DESIGN_CONFIG))/../..)
+include $(PROJECT_ROOT)/flow/common/asap7.mk
+
+export DESIGN_NAME = mta_top
+export DESIGN_NICKNAME = mta_top
+
+# Sources and constraints
+export TOP_RTL ?= mta_pkg.sv mta_clock_gate.sv mta_sync.sv mta_reset_sync.sv mta_sram_64x256.sv \
+  mta_queue.sv mta_decode.sv mta_feeder.sv mta_collector.sv mta_ring_endpoint.sv mta_core_regs.sv \
+  mta_cell.sv mta_tile.sv mta_top.sv
+export VERILOG_FILES ?= $(addprefix $(PROJECT_ROOT)/rtl/, $(TOP_RTL))
+export SYNTH_HDL_FRONTEND = slang
+export SDC_FILE = $(PROJECT_ROOT)/sdc/mta_top.sdc
+export PROJECT_SDC_FILE = $(SDC_FILE)
+export ABC_CLOCK_PERIOD_IN_PS = 937
+
+# Macros
+# Yosys takes the tile's ports from its RTL and never reads its Liberty, so the top's netlist
+# can be checked before the tile has views.
+export TILE_VIEWS ?= $(PROJECT_ROOT)/build/tile/results/asap7/mta_tile/base
+export TILE_LEF ?= $(TILE_VIEWS)/mta_tile.lef
+export TILE_SLOW_LIB ?= $(TILE_VIEWS)/mta_tile_slow.lib
+export TILE_FAST_LIB ?= $(TILE_VIEWS)/mta_tile_fast.lib
+export SRAM_LEF = $(PLATFORM_DIR)/lef/fakeram7_64x256.lef
+export SRAM_LIB = $(PLATFORM_DIR)/lib/NLDM/fakeram7_64x256.lib
+export ADDITIONAL_LEFS = $(SRAM_LEF) $(wildcard $(TILE_LEF))
+export ADDITIONAL_LIBS = $(SRAM_LIB)
+
+# Corners
+export SLOW_LIB_FILES += $(SRAM_LIB) $(wildcard $(TILE_SLOW_LIB))
+export FAST_LIB_FILES += $(SRAM_LIB) $(wildcard $(TILE_FAST_LIB))
+
+# Synthesis
+# The stock adder map builds every counter as a ripple of half adders: a 32-bit event counter
+# took 950 ps at SS. Left to Yosys's carry lookahead and ABC, the counters fit the cycle.
+export SYNTH_HIERARCHICAL = 0
+export ADDER_MAP_FILE =
+export SYNTH_CANONICALIZE_TCL = $(PROJECT_ROOT)/flow/top/synth_blackbox.tcl
+
+# Floorplan
+export PRE_FLOORPLAN_TCL = $(PROJECT_ROOT)/flow/top/outline.tcl
+export FOOTPRINT_TCL = $(PROJECT_ROOT)/flow/top/floorplan.tcl
+export POST_FLOORPLAN_TCL = $(PROJECT_ROOT)/flow/common/scan_swap.tcl
+export TOP_UTILIZATION = 52
+export TOP_GROWTH = 1.15
+export TOP_KEEPOUT = 0.15
+export TOP_SOUTH_STRIP = 30
+export TOP_CHANNEL = 4
+export TOP_SRAM_CHANNEL = 10
+export TOP_CORE_MARGIN = 1.08
+export MIN_ROUTING_LAYER = M2
+export MAX_ROUTING_LAYER = M7
+export MACRO_PLACE_HALO = 2 2
+export MACRO_ROWS_HALO_X = 2
+export MACRO_ROWS_HALO_Y = 2
+export POST_TAPCELL_TCL = $(PROJECT_ROOT)/flow/top/tapcell_post.tcl
+export PDN_TCL = $(PROJECT_ROOT)/flow/top/pdn.tcl
+
+# Scan
+# Chains 0 to 7 run down the tile columns and are wired in the RTL; the flow stitches the top's own.
+export SCAN_CHAINS = clk:scan_in[8]:scan_out[8] clk:scan_in[9]:scan_out[9] \
+  ring_clk:scan_in[10]:scan_out[10]
+
+# Placement
+export PLACE_DENSITY = 0.62
+export POST_GLOBAL_PLACE_TCL = $(PROJECT_ROOT)/flow/top/global_place_post.tcl
+export POST_RESIZE_TCL = $(PROJECT_ROOT)/flow/top/place_repair.tcl

@@ -1,0 +1,3 @@
+# Clock entry and decode registers, once taps and the scan swap are in
+source $::env(PROJECT_ROOT)/flow/top/clock_plan.tcl
+source $::env(PROJECT_ROOT)/flow/top/decode_registers.tcl

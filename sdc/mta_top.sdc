@@ -1,0 +1,86 @@
+# mta_top constraints (ps, fF)
+
+if {![info exists clock_period]} {
+  set clock_period 937
+}
+
+# Clocks
+create_clock -name clk -period $clock_period [get_ports clk]
+create_clock -name ring_clk -period 10000 [get_ports ring_clk]
+set_clock_uncertainty -setup 28 [all_clocks]
+set_clock_uncertainty -hold 8 [all_clocks]
+
+# On-chip variation
+set_timing_derate -early -cell_delay 0.95
+set_timing_derate -late -cell_delay 1.05
+set_timing_derate -early -net_delay 0.95
+set_timing_derate -late -net_delay 1.05
+
+# The SRAMs have only a typical view, so they carry twice the derate.
+set_timing_derate -early -cell_delay 0.90 [get_lib_cells */fakeram7_64x256]
+set_timing_derate -late -cell_delay 1.10 [get_lib_cells */fakeram7_64x256]
+
+# Port drivers and loads
+set_driving_cell -lib_cell BUFx4_ASAP7_75t_L -pin Y [all_inputs]
+set_load 10 [all_outputs]
+
+source /opt/signoff/sdc.tcl
+set core_reference [at_mean_arrival clk]
+set ring_reference [at_mean_arrival ring_clk]
+
+# Issue port
+set issue_inputs [get_ports {issue_valid issue_op[*] issue_row_data[*] issue_col_data[*]}]
+set_input_delay {*}$core_reference -max 420 $issue_inputs
+set_input_delay {*}$core_reference -min 0 $issue_inputs
+set_output_delay {*}$core_reference -max 420 [get_ports issue_ready]
+set_output_delay {*}$core_reference -min 0 [get_ports issue_ready]
+
+# Result port
+set_input_delay {*}$core_reference -max 375 [get_ports result_ready]
+set_input_delay {*}$core_reference -min 0 [get_ports result_ready]
+set_output_delay {*}$core_reference -max 375 [get_ports {result_valid result_data[*]}]
+set_output_delay {*}$core_reference -min 0 [get_ports {result_valid result_data[*]}]
+
+# Register ring
+set_input_delay {*}$ring_reference -max 5000 [get_ports {ring_in[*]}]
+set_input_delay {*}$ring_reference -min 0 [get_ports {ring_in[*]}]
+set_output_delay {*}$ring_reference -max 5000 [get_ports {ring_out[*]}]
+set_output_delay {*}$ring_reference -min 0 [get_ports {ring_out[*]}]
+
+# Scan
+# Chains 0 to 9 shift on clk and chain 10 on ring_clk, and the tester gets half of each
+# clock's period on either side. scan_en is timed against clk alone: against ring_clk as well,
+# its paths into the clk registers would count as ring crossings and carry the ring's 5 ns.
+set core_scan_in [get_ports {scan_en scan_in[0] scan_in[1] scan_in[2] scan_in[3] scan_in[4] scan_in[5] scan_in[6] scan_in[7] scan_in[8] scan_in[9]}]
+set core_scan_out [get_ports {scan_out[0] scan_out[1] scan_out[2] scan_out[3] scan_out[4] scan_out[5] scan_out[6] scan_out[7] scan_out[8] scan_out[9]}]
+set core_scan_budget [expr {$clock_period / 2}]
+set_input_delay {*}$core_reference -max $core_scan_budget $core_scan_in
+set_input_delay {*}$core_reference -min 0 $core_scan_in
+set_output_delay {*}$core_reference -max $core_scan_budget $core_scan_out
+set_output_delay {*}$core_reference -min 0 $core_scan_out
+set_input_delay {*}$ring_reference -max 5000 [get_ports {scan_in[10]}]
+set_input_delay {*}$ring_reference -min 0 [get_ports {scan_in[10]}]
+set_output_delay {*}$ring_reference -max 5000 [get_ports {scan_out[10]}]
+set_output_delay {*}$ring_reference -min 0 [get_ports {scan_out[10]}]
+
+# Resets
+# rst_n and ring_rst_n are asynchronous and reach only their reset synchronizers, which clear
+# at once and release on their own clock. We bound each like a crossing, to one core period,
+# so the synchronizer and the port gates behind it have cleared by the next core edge, and
+# drop hold, which an asynchronous edge does not have.
+set_input_delay {*}$core_reference 0 [get_ports rst_n]
+set_max_delay $clock_period -from [get_ports rst_n] -ignore_clock_latency
+set_false_path -hold -from [get_ports rst_n]
+set_input_delay {*}$ring_reference 0 [get_ports ring_rst_n]
+set_max_delay $clock_period -from [get_ports ring_rst_n] -ignore_clock_latency
+set_false_path -hold -from [get_ports ring_rst_n]
+
+# Core and ring crossings
+# Every crossing is a request and acknowledge through two-flop synchronizers, with the data
+# held still until the far side acknowledges. One core period bounds each path between the
+# clocks, so the held data has settled before the synchronized request can use it; hold is
+# dropped, since the two clocks have no fixed phase.
+set_max_delay $clock_period -from [get_clocks clk] -to [get_clocks ring_clk] -ignore_clock_latency
+set_max_delay $clock_period -from [get_clocks ring_clk] -to [get_clocks clk] -ignore_clock_latency
+set_false_path -hold -from [get_clocks clk] -to [get_clocks ring_clk]
+set_false_path -hold -from [get_clocks ring_clk] -to [get_clocks clk]
