@@ -30,7 +30,7 @@ their fixes are part of :doc:`interface`. The fixes are written into
        cleared by ``sync_rst_n``. A gate in front of a register with a reset
        value opens during reset.
      - Bench run ``review``: full masks, then ``rmask`` 0x01, then ten idle
-       cycles, then a read of each row. Bench run ``random``.
+       cycles, then a read of each row. Bench runs ``mix`` (two seeds).
    * - R2
      - The accumulator gate and write condition had no op-kind term. A
        ``READ_H`` of row 0 with a full column mask and non-zero vector fields,
@@ -50,7 +50,7 @@ their fixes are part of :doc:`interface`. The fixes are written into
      - Both outputs were gated by the reset synchronizer's output, which clears
        asynchronously, and ``ring_out`` was held idle the same way. S1 replaces
        this gating and narrows the power-up clause.
-     - Bench run ``reset_core``. Four-state reset simulation.
+     - Bench run ``core_reset``. Four-state reset simulation.
    * - R4
      - ``MULTS_PER_CELL`` = 2. An outer product dispatched at cycle d and a zero
        of another ZA tile at d+1. The zero overwrote the bus registers that the
@@ -100,7 +100,7 @@ their fixes are part of :doc:`interface`. The fixes are written into
      - Minor
      - No logic is added. The specification states that each ZA tile is
        undefined after a core reset until it is zeroed or written.
-     - Bench run ``reset_core``: core reset in mid-traffic, then zero and
+     - Bench run ``core_reset``: core reset in mid-traffic, then zero and
        check.
    * - R9
      - ``READ_V`` is not supported. Dropping it returns no slice, and with no
@@ -109,7 +109,7 @@ their fixes are part of :doc:`interface`. The fixes are written into
      - Each kind with ``kind[3]`` set returns exactly one slice. An unsupported
        read returns zeros and sets ``unsupported_read``.
      - Bench run ``review``: reserved and unsupported ops mixed into traffic.
-       Bench run ``random``.
+       Bench runs ``mix`` (two seeds).
    * - R10
      - M7 is vertical and M8/M9 carry power, so no top wire runs east over a
        tile, and tile clock pins on the west edge could not be reached. Tiles
@@ -157,7 +157,7 @@ their fixes are part of :doc:`interface`. The fixes are written into
        them resets one edge later. Before ``clk`` has run two edges under
        reset both outputs are unknown, so the issuer must ignore them while it
        is itself in reset.
-     - Bench run ``reset_core``: reset between edges with ``issue_valid`` and
+     - Bench run ``core_reset``: reset between edges with ``issue_valid`` and
        ``result_ready`` high, and an op in the first cycle that
        ``issue_ready`` is high. Four-state reset simulation.
    * - S2
