@@ -129,14 +129,14 @@ their fixes are part of :doc:`interface`. The fixes are written into
      - Minor
      - The clock gate wrapper uses ICGx5, and the tree builder may place
        buffers below a gate that still exceeds the limit.
-     - Sign-off clocks check at the tile.
+     - Sign-off clocks check at the tile, passed in tile run 4.
    * - R12
      - 2,800 um2 of cells in a 98 x 49 um tile is already 58.3% before taps and
        hold repair, which add about 70 um2.
      - Minor
      - The tile is first sized at 100 x 49.68 um (57.8%). The real outline
        comes from the first synthesis.
-     - Utilization script at the tile.
+     - Utilization script at the tile: 57.8% after routing in tile run 4.
    * - R13
      - The M8/M9 mesh covered the whole die, keep-out included. At about
        1.7 W/mm2 in the west strip, an M9 mesh fed at realistic points dropped
@@ -178,8 +178,10 @@ their fixes are part of :doc:`interface`. The fixes are written into
        reset, and are copied to the core after each change and after either
        reset ends. ``issue_ready`` stays low after a core reset until the copy
        has landed. Counters are cleared by a core reset and kept through a ring
-       reset.
-     - Bench run ``ring``.
+       reset. A write that lands within two ``ring_clk`` cycles of the core's
+       release races it, and the interface says so.
+     - Bench runs ``ring`` (throttle across a core reset, two quick writes)
+       and ``ring_reset`` (core released while the ring is in reset).
 
 Cases that held
 ---------------
@@ -192,9 +194,10 @@ These cases were worked through the plan and found to hold:
 - Back-to-back outer products into one ZA tile, with no stall.
 - A read right after an outer product into the same elements, which needs
   exactly one stall cycle.
-- The even and odd queue banks with the two-entry write buffer, at every
-  occupancy.
-- The 12-cycle slice read path.
+- The even and odd queue banks with a write buffer, at every occupancy. One
+  entry turned out to be enough, because it empties and refills on one edge.
+- The 12-cycle slice read path. The bench measures 12 cycles, the result
+  register's skid slot having replaced the plan's one-cycle bypass.
 - The accumulate loop (about 490 ps at SS) and the dot-product stage (about
   860 ps with uncertainty and OCV), which is the tile's critical stage.
 - The port budgets.
