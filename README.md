@@ -13,9 +13,9 @@ everything seen at the ports in [doc/interface.rst](doc/interface.rst).
 ![Routed tile, 108 x 54 um](runs/tile_r4_final.png)
 
 **Status: not signed off.** The trial netlist is complete at full size. The
-tile (above) is routed and passes every check of its own `signoff run` except
-the run record, which is being made; the top has been synthesized and placed
-with the tile's views, and has not been routed. Top-level timing is not closed.
+tile (above) is routed and its own `signoff run` gives SIGNOFF PASS (tile run
+4, figures in runs/signoff.csv). The top has been synthesized and placed with
+the tile's views and has not been routed, and its placed timing is not closed.
 
 ## Targets and results
 
@@ -35,12 +35,14 @@ with the tile's views, and has not been routed. Top-level timing is not closed.
 | Coverage, lines and branches | 90% | 100% and 99.3% | `signoff --only coverage` at the top |
 | Mutants caught | 26 of 30, 14 of 20 control | 29 and 16 | `signoff --only mutants` at the top |
 | Top cells at first synthesis | about 14,000 (ceiling 28,000) | 20,712 | top run 1 |
-| Top placed setup slack at SS | within 47 ps of 0 | -191 ps | top run 5 (before the registered dispatch) |
+| Top placed setup slack at SS | within 47 ps of 0 | -121 ps | top run 6 (before the registered dispatch) |
 | Clock skew, insertion delay, top IR drop, top DRC and LVS | requirements section 5 | not run yet | |
 
-The top's figures of run 5 come from the RTL before dispatch was taken from
-registers. The figures of tile run 4 and the bench are from the commit that
-adds this table.
+The tile's figures come from tile run 4, recorded at commit 2d05e01; the
+bench's from the RTL of commit 0bfa413, on which the tile's RTL is unchanged.
+The top's placed figure comes from top run 6, on the RTL before dispatch was
+taken from registers (commit 0bfa413); the top has not been placed on the
+current RTL yet.
 
 Figures from runs are recorded in [runs/runs.csv](runs/runs.csv), with a short
 record of each run that decided something in runs/.
@@ -58,11 +60,14 @@ The test command, which CI runs, is
 
     make ci
 
-It runs the reference model's tests, `signoff run --only lock,design,bench` at
+It takes about 25 minutes on a 15-core machine and runs the reference model's tests, `signoff run --only lock,design,bench` at
 both levels with mutants at the top, the two-multiplier bench, the tile flow
 through global placement with its early sign-off and floorplan check, and the
 top's synthesis with its early sign-off. It ends with a line
-`ci: N passed, N failed`.
+`ci: N passed, N failed`. `make bench-mults2` and `make check-reset-xsim`
+are among its steps; `make check-scan LEVEL=tile STAGE=6_final` and
+`make check-cell-mix LEVEL=tile STAGE=6_final` run the scan and cell-mix checks
+on a built database.
 
 Stages have their own targets (`make tile-synth`, `tile-place`, `tile-cts`,
 `tile-route`, `tile-final`, `tile-abstract`, `top-synth`, `top-place`). Build
