@@ -50,10 +50,15 @@ Fix
                            first trial                 after the fix
 ========================== =========================== =============================
 pdngen                     PDN-0179, 8 channels        clean
-M8 VDD straps              none (9 of 23 in pass 2)    full width, 27
+M8 VDD straps              none (9 of 23 in pass 2)    each across the die, or up to
+                                                       the keep-out
 check_power_grid           not reached                 VDD and VSS connected
 keep-out shapes            none                        none
 ========================== =========================== =============================
+
+With the tile's real height (54 um in run 7) the rows keep the 4 um channel and fall out of
+phase, as the floorplan script allows: then 14 of the 29 M8 straps of each net run more than
+200 um, and the others stop at the bars of out-of-phase rows.
 
 Not checked here: DRC of the via stacks (the cut pitches follow the kit's notes, 0.114 um for
 stacks through V8), and static IR drop, which needs the tile's power and a routed top.

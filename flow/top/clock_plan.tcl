@@ -1,11 +1,9 @@
 # Clock entry and array clock gate
 
-# clk comes in on the west edge at the array's mid-height, in the gap between the west strip's
-# SRAM pairs. The array's clock gate sits right there, at the array's west edge, and fans out
-# north and south from it: tile rows 0 and 1 are driven from the north strip and rows 2 and 3
-# from the south strip, each tile down its column over M7 to the clock pin in the middle of
-# its north edge. The SRAMs get a branch of their own, about 40 ps ahead of their flops, once
-# the tree is built.
+# clk enters on the west edge at the array's mid-height, between the west strip's SRAM pairs.
+# The array's clock gate is fixed there, at the array's west edge, because the gated clock
+# leaves it both ways: north to the strip that drives tile rows 0 and 1, south to the strip
+# that drives rows 2 and 3, each down its tile column over M7.
 set block [ord::get_db_block]
 set gate [$block findInst u_array_clock_gate.u_icg]
 if {$gate eq "NULL"} {

@@ -16,7 +16,3 @@ report_tns -digits 1
 report_wns -digits 1
 report_worst_slack -max -digits 1
 report_worst_slack -min -digits 1
-foreach group {clk ring_clk} {
-  puts "$group setup: [format %.1f [sta::worst_slack_cmd max]]"
-  break
-}

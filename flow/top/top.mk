@@ -37,10 +37,11 @@ top-timing: top-detail-place
 	  TOP_DESIGN=$(TOP_RESULTS)/3_place.odb
 
 top-check: top-detail-place
-	CHECK_DESIGN=$(TOP_RESULTS)/3_place.odb openroad -exit -no_splash scripts/check_top_floorplan.tcl
+	CHECK_DESIGN=$(TOP_RESULTS)/3_place.odb openroad -exit -no_splash -threads $(NUM_CORES) \
+	  scripts/check_top_floorplan.tcl
 
-top-early: top-place
-	signoff run signoff/mta_top.toml --early $(TOP_RESULTS)/3_3_place_gp.odb --out $(TOP_WORK)/early
+top-early: top-detail-place
+	signoff run signoff/mta_top.toml --early $(TOP_RESULTS)/3_place.odb --out $(TOP_WORK)/early
 
 # Layout picture of the placed top
 top-picture: top-detail-place
