@@ -21,3 +21,4 @@ top_r4,top,place,,,,,,,decode region in the global placer diverged (GPL-0307): i
 top_r5,top,place,-0.191,-25.616,0.020,,,,decode registers pre-placed in the north-west corner; 378 failing endpoints; floorplan checks pass; utilization 50.5%
 top_r6,top,place,-0.121,-4.856,0.020,,,2695,adders without the stock map: 20413 cells and no ripple half adders; 315 failing endpoints left
 top_r7,top,place,-0.121,-0.950,0.018,,,3350,spec pin order; tile 108 x 54; 63 failing endpoints, worst two scan ports in func; floorplan checks and early sign-off pass
+top_r8,top,place,-0.134,-0.571,0.018,,,3620,current RTL with registered dispatch; 25 failing endpoints; functional paths within -38 ps, scan ports in func -134 ps

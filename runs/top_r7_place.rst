@@ -8,7 +8,7 @@ and ``ring_rst_n`` is bounded to one core period like ``rst_n``. Commands::
 
    make top-timing        # synthesis to detailed placement, then placed timing at SS
    make top-check         # floorplan and scan targets on 3_place.odb
-   make top-picture       # this record's picture
+   make top-picture       # top_r7_place.png
    signoff run signoff/mta_top.toml --early build/top/results/asap7/mta_top/base/3_place.odb \
      --out build/top/early
 

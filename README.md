@@ -35,14 +35,14 @@ the tile's views and has not been routed, and its placed timing is not closed.
 | Coverage, lines and branches | 90% | 100% and 99.3% | `signoff --only coverage` at the top |
 | Mutants caught | 26 of 30, 14 of 20 control | 29 and 16 | `signoff --only mutants` at the top |
 | Top cells at first synthesis | about 14,000 (ceiling 28,000) | 20,712 | top run 1 |
-| Top placed setup slack at SS | within 47 ps of 0 | -121 ps | top run 6 (before the registered dispatch) |
+| Top placed setup slack at SS | within 47 ps of 0 | -134 ps (scan ports in func); functional paths -38 ps | top run 8 |
 | Clock skew, insertion delay, top IR drop, top DRC and LVS | requirements section 5 | not run yet | |
 
 The tile's figures come from tile run 4, recorded at commit 2d05e01; the
 bench's from the RTL of commit 0bfa413, on which the tile's RTL is unchanged.
-The top's placed figure comes from top run 6, on the RTL before dispatch was
-taken from registers (commit 0bfa413); the top has not been placed on the
-current RTL yet.
+The top's placed figure comes from top run 8, on the current RTL; its misses
+are the scan ports, which enter the chains at the top tile row far from their
+south-edge pins.
 
 Figures from runs are recorded in [runs/runs.csv](runs/runs.csv), with a short
 record of each run that decided something in runs/.
