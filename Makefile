@@ -10,6 +10,9 @@ PYTHON_EXE ?= /opt/eda/bin/python3
 # (REPAIR_CELLS in flow/common/asap7.mk).
 DONT_USE_CELLS = *x1p*_ASAP7* *xp*_ASAP7* ICG* DFFHQx4_ASAP7_75t_* SDFL* SDFH* *_ASAP7_75t_SL
 
+# The flow's make goes by file dates, so tracked files are first dated at their last commit.
+RESTORED_DATES := $(shell scripts/restore_dates.sh)
+
 TILE_WORK = $(CURDIR)/build/tile
 TILE_RESULTS = $(TILE_WORK)/results/asap7/mta_tile/base
 TILE_FLOW = $(MAKE) --no-print-directory -C $(FLOW_HOME) \
@@ -48,6 +51,7 @@ tile-final: tile-route
 tile-abstract: tile-final
 	$(TILE_FLOW) CORNERS=slow generate_abstract
 	$(TILE_FLOW) CORNERS=fast generate_abstract
+	$(TILE_FLOW) CORNERS=typ generate_abstract
 
 # Tile checks
 tile-check-floorplan: tile-place

@@ -310,7 +310,7 @@ Port            Direction    Description
 =============== ============ ===============================================
 
 Chains 0 to 3 run down tile column 0 (tiles r0 to r3), chains 4 to 7 down tile
-column 1, chains 8 and 9 through the top's ``clk`` registers and chain 10
+column 1, each behind one entry register in the top, chains 8 and 9 through the top's ``clk`` registers and chain 10
 through its ``ring_clk`` registers. Scan flops invert (``SDFHx1`` has only QN),
 so a chain's output is its input inverted once per flop. In shift mode both
 clocks run at 100 MHz. The chains are stitched by the flow, so in the RTL

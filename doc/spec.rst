@@ -775,9 +775,10 @@ DFT
 ---
 
 The design uses full scan. All registers except those of the reset
-synchronizers are SDFHx1 scan flops in the final netlist, and no DFFHQx4
-remains. No scan flop has an asynchronous reset, so all registers use a
-synchronous reset, and only the reset synchronizers stay out of the chains.
+synchronizers and the eight scan entry registers are SDFHx1 scan flops in the
+final netlist, and no DFFHQx4 remains. No scan flop has an asynchronous reset,
+so all registers use a synchronous reset, and only the reset synchronizers stay
+out of the chains.
 All clock gates take ``scan_en`` on their test enable.
 
 ============ =========================================== ===========
@@ -790,6 +791,12 @@ Chains       Registers                                   Clock
 ============ =========================================== ===========
 
 Each tile has four chains, and a chain crosses tiles only down a tile column.
+Chains 0 to 7 enter the array at tile row 0, about 255 um from their pins on
+the south edge. Each first passes a plain register in the top (``scan_entry_q``),
+which splits that wire into two cycles, so the port keeps its budget of half a
+period. The entry register shifts in both modes and adds one flop to its chain.
+The top's own chains start and end at the flops nearest their pins for the
+same reason.
 Chains stay within one clock domain and do not end on the first stage of a
 synchronizer. SDFHx1 has only a QN output, so a chain inverts once per flop. In
 shift both clocks run at 100 MHz. The chains are stitched by the flow, so the

@@ -273,12 +273,22 @@ module mta_top
     assign row_en[r][0] = row_bus_en[CELL_ROWS_PER_TILE*r +: CELL_ROWS_PER_TILE];
   end
 
+  // Scan entry registers
+  // Chains 0 to 7 enter the array at tile row 0, 255 um from their pins on the south edge.
+  // One plain register per chain, placed on the way, splits that wire into two full cycles.
+  // It shifts in both modes and stays out of the flow's scan swap (SCAN_EXCLUDE).
+  logic [TILE_SCAN_CHAINS*TILE_COLS-1:0] scan_entry_q;
+
+  always_ff @(posedge clk) begin
+    scan_entry_q <= scan_in[TILE_SCAN_CHAINS*TILE_COLS-1:0];
+  end
+
   for (genvar c = 0; c < TILE_COLS; c++) begin : g_north
     assign col_data[0][c] = col_bus_data[TILE_COL_BITS*c +: TILE_COL_BITS];
     assign col_en[0][c] = col_bus_en[CELL_COLS_PER_TILE*c +: CELL_COLS_PER_TILE];
     assign col_ctrl[0][c] = col_bus_ctrl[CTRL_BITS*c +: CTRL_BITS];
     assign read_chain[0][c] = '0;
-    assign scan_chain[0][c] = scan_in[TILE_SCAN_CHAINS*c +: TILE_SCAN_CHAINS];
+    assign scan_chain[0][c] = scan_entry_q[TILE_SCAN_CHAINS*c +: TILE_SCAN_CHAINS];
     assign scan_out[TILE_SCAN_CHAINS*c +: TILE_SCAN_CHAINS] = scan_chain[TILE_ROWS][c];
   end
 

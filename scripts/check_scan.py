@@ -32,6 +32,7 @@ LEVELS = {
 }
 
 SCAN_FLOP = re.compile(r"^SDF[HL]x")
+ENTRY_FLOP = re.compile(r"^DFFHQNx")
 BUFFER = re.compile(r"^(BUF|HB|CKBUF)")
 INVERTER = re.compile(r"^(INV|CKINV)")
 
@@ -240,6 +241,9 @@ class Chains:
             for name, pin in self.loads.get(net, []):
                 master, pins = self.cells[name]
                 if SCAN_FLOP.match(master) and pin == "SI":
+                    steps.append((name, inverters))
+                elif ENTRY_FLOP.match(master) and pin == "D":
+                    # a plain entry register that shifts in both modes
                     steps.append((name, inverters))
                 elif (BUFFER.match(master) or INVERTER.match(master)) and pin == "A" and "Y" in pins:
                     out = self.find(pins["Y"])

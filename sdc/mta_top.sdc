@@ -58,6 +58,15 @@ set_input_delay {*}$core_reference -max $core_scan_budget $core_scan_in
 set_input_delay {*}$core_reference -min 0 $core_scan_in
 set_output_delay {*}$core_reference -max $core_scan_budget $core_scan_out
 set_output_delay {*}$core_reference -min 0 $core_scan_out
+
+# In the flow scan_en is left free, so that shift paths get hold repair. It changes only
+# between shift cycles, which run at 100 MHz, so the flow gives it ten core cycles for
+# setup and keeps its hold check at the launch edge. Both sign-off modes hold it constant.
+if {![info exists scan_enable_held]} {
+  set_multicycle_path -setup 10 -from [get_ports scan_en]
+  set_multicycle_path -hold 9 -from [get_ports scan_en]
+}
+
 set_input_delay {*}$ring_reference -max 5000 [get_ports {scan_in[10]}]
 set_input_delay {*}$ring_reference -min 0 [get_ports {scan_in[10]}]
 set_output_delay {*}$ring_reference -max 5000 [get_ports {scan_out[10]}]

@@ -127,6 +127,26 @@ proc remove_floating {net} {
   odb::dbNet_destroy $net
 }
 
+proc move_nearest {ordered bterm position} {
+  set box [[lindex [$bterm getBPins] 0] getBBox]
+  set x [expr {([$box xMin] + [$box xMax]) / 2}]
+  set y [expr {([$box yMin] + [$box yMax]) / 2}]
+  set nearest 0
+  set best -1
+  set index 0
+  foreach entry $ordered {
+    set distance [expr {abs([lindex $entry 1] - $x) + abs([lindex $entry 2] - $y)}]
+    if {$best < 0 || $distance < $best} {
+      set best $distance
+      set nearest $index
+    }
+    incr index
+  }
+  set entry [lindex $ordered $nearest]
+  set ordered [lreplace $ordered $nearest $nearest]
+  return [linsert $ordered $position $entry]
+}
+
 # Scan flops by clock
 set flops [dict create]
 foreach inst [$block getInsts] {
@@ -202,6 +222,14 @@ dict for {clock ports} $chains {
       set strip [lsort -integer [expr {$forward ? "-increasing" : "-decreasing"}] \
         -index [expr {$along + 1}] $strip]
       lappend ordered {*}$strip
+    }
+
+    # At the top a band can end in the north strip, across the die from its port. The flop
+    # nearest each port then moves to that end of the chain, so the long wire lies between
+    # two flops and has a whole cycle, not a port budget.
+    if {[info exists ::env(SCAN_ENDS_AT_PORTS)] && $::env(SCAN_ENDS_AT_PORTS)} {
+      set ordered [move_nearest $ordered $in_port 0]
+      set ordered [move_nearest $ordered $out_port end]
     }
 
     set previous [port_net $in_port]

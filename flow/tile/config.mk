@@ -50,3 +50,8 @@ export SKIP_CTS_REPAIR_TIMING = 1
 export CTS_BUF_LIST = BUFx4_ASAP7_75t_L BUFx8_ASAP7_75t_L BUFx12_ASAP7_75t_L
 export PRE_CTS_TCL = $(PROJECT_ROOT)/flow/tile/cts_setup.tcl
 export POST_CTS_TCL = $(PROJECT_ROOT)/flow/tile/cts_repair.tcl
+
+# Views
+# The typical view serves the top's power estimate and early sign-off; it is written in a
+# session of its own like the slow and fast ones (make tile-abstract).
+export TYP_LIB_FILES = $(TC_NLDM_LIB_FILES)

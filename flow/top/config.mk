@@ -61,8 +61,24 @@ export PDN_TCL = $(PROJECT_ROOT)/flow/top/pdn.tcl
 # Chains 0 to 7 run down the tile columns and are wired in the RTL; the flow stitches the top's own.
 export SCAN_CHAINS = clk:scan_in[8]:scan_out[8] clk:scan_in[9]:scan_out[9] \
   ring_clk:scan_in[10]:scan_out[10]
+export SCAN_ENDS_AT_PORTS = 1
+# The entry registers of chains 0 to 7 are part of those chains already.
+export SCAN_EXCLUDE = *scan_entry_q*
 
 # Placement
 export PLACE_DENSITY = 0.62
 export POST_GLOBAL_PLACE_TCL = $(PROJECT_ROOT)/flow/top/global_place_post.tcl
 export POST_RESIZE_TCL = $(PROJECT_ROOT)/flow/top/place_repair.tcl
+
+# Clock tree and repair
+# The array's branch is built by hand and both it and the SRAMs are balanced to the tree
+# that the builder makes for the top's registers (clock_tree.tcl, clock_balance.tcl).
+export HOLD_SLACK_MARGIN = 10
+export SETUP_SLACK_MARGIN = 0
+export SKIP_CTS_REPAIR_TIMING = 1
+export CTS_BUF_LIST = BUFx4_ASAP7_75t_L BUFx8_ASAP7_75t_L BUFx12_ASAP7_75t_L
+export PRE_CTS_TCL = $(PROJECT_ROOT)/flow/top/clock_tree.tcl
+export POST_CTS_TCL = $(PROJECT_ROOT)/flow/top/clock_balance.tcl
+
+# Final report
+export PRE_FINAL_REPORT_TCL = $(PROJECT_ROOT)/flow/top/final_report.tcl

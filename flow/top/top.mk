@@ -15,7 +15,7 @@ TOP_FLOW = $(MAKE) --no-print-directory -C $(FLOW_HOME) \
   DESIGN_CONFIG=$(CURDIR)/flow/top/config.mk WORK_HOME=$(TOP_WORK) \
   NUM_CORES=$(NUM_CORES) DONT_USE_CELLS='$(DONT_USE_CELLS)'
 
-.PHONY: top-synth top-floorplan top-place top-detail-place top-timing top-check top-early top-picture
+.PHONY: top-synth top-floorplan top-place top-detail-place top-cts top-grt top-route top-final top-timing top-check top-early top-picture
 
 # Top stages
 top-synth:
@@ -30,6 +30,18 @@ top-place: top-floorplan
 
 top-detail-place: top-place
 	$(TOP_FLOW) place
+
+top-cts: top-detail-place
+	$(TOP_FLOW) cts
+
+top-grt: top-cts
+	$(TOP_FLOW) grt
+
+top-route: top-cts
+	$(TOP_FLOW) route
+
+top-final: top-route
+	$(TOP_FLOW) finish
 
 # Top checks
 top-timing: top-detail-place

@@ -1,0 +1,162 @@
+# Array and SRAM clocks hung on the built tree, then timing repair
+
+set block [ord::get_db_block]
+set db [ord::get_db]
+set dbu [$block getDbUnitsPerMicron]
+set_wire_rc -clock -layer M5
+
+set root_net [[$block findBTerm clk] getNet]
+set gate [$block findInst u_array_clock_gate.u_icg]
+set buffer_master [$db findMaster BUFx12_ASAP7_75t_L]
+
+proc is_register {master_name} {
+  return [regexp {^(SDF|DFF|ASYNC_DFF|DHL|DLL)} $master_name]
+}
+
+proc center {box} {
+  return [list [expr {([$box xMin] + [$box xMax]) / 2}] [expr {([$box yMin] + [$box yMax]) / 2}]]
+}
+
+# SRAMs
+# Each goes on the input net of the leaf buffer nearest its clock pin, one buffer stage ahead
+# of the registers around it. Its inputs then see the early clock that their 50 ps hold needs.
+set leaves {}
+foreach inst [$block getInsts] {
+  if {![string match clkbuf* [$inst getName]]} {
+    continue
+  }
+  set output [[$inst findITerm Y] getNet]
+  foreach load [$output getITerms] {
+    if {[is_register [[[$load getInst] getMaster] getName]]} {
+      lappend leaves [list $inst {*}[center [$inst getBBox]]]
+      break
+    }
+  }
+}
+if {![llength $leaves]} {
+  utl::error FLW 944 "clock balance: the tree has no leaf buffers named clkbuf*"
+}
+
+foreach inst [$block getInsts] {
+  if {[[$inst getMaster] getName] ne "fakeram7_64x256"} {
+    continue
+  }
+  set clock_pin [$inst findITerm clk]
+  lassign [center [$clock_pin getBBox]] x y
+  set best {}
+  foreach leaf $leaves {
+    set distance [expr {abs([lindex $leaf 1] - $x) + abs([lindex $leaf 2] - $y)}]
+    if {![llength $best] || $distance < [lindex $best 0]} {
+      set best [list $distance [lindex $leaf 0]]
+    }
+  }
+  $clock_pin connect [[[lindex $best 1] findITerm A] getNet]
+}
+
+# Arrivals at SS
+# The tiles' registers sit behind their clock pins by the tile's own tree, which its slow view
+# gives as the clock tree path. We balance the mean of the top's registers to that.
+proc tile_tree_delay {} {
+  set text [read [open $::env(TILE_SLOW_LIB)]]
+  set values {}
+  foreach kind {min_clock_tree_path max_clock_tree_path} {
+    if {![regexp "timing_type : $kind;\\s*cell_rise\\(scalar\\) \\{\\s*values\\(\"(\[0-9.\]+)\"\\)" $text -> value]} {
+      utl::error FLW 945 "clock balance: no $kind in $::env(TILE_SLOW_LIB)"
+    }
+    lappend values $value
+  }
+  return [expr {([lindex $values 0] + [lindex $values 1]) / 2e12}]
+}
+set tile_tree [tile_tree_delay]
+
+proc mean_arrivals {tile_tree} {
+  estimate_parasitics -placement
+  sta::worst_slack_cmd max
+  set sums {top 0 tile 0 sram 0}
+  set counts {top 0 tile 0 sram 0}
+  foreach pin [sta::all_registers -clock_pins] {
+    set cell [sta::get_name [[$pin instance] cell]]
+    if {[string match ICG* $cell]} {
+      continue
+    }
+    set path [sta::vertex_worst_arrival_path_rf [lindex [$pin vertices] 0] rise max]
+    if {$path eq "NULL"} {
+      continue
+    }
+    set arrival [$path arrival]
+    if {$cell eq "mta_tile"} {
+      set kind tile
+      set arrival [expr {$arrival + $tile_tree}]
+    } elseif {$cell eq "fakeram7_64x256"} {
+      set kind sram
+    } else {
+      set kind top
+    }
+    dict incr counts $kind
+    dict set sums $kind [expr {[dict get $sums $kind] + $arrival}]
+  }
+  set means {}
+  dict for {kind count} $counts {
+    if {!$count} {
+      utl::error FLW 946 "clock balance: no $kind clock pin has an arrival"
+    }
+    dict set means $kind [expr {[dict get $sums $kind] / $count * 1e12}]
+  }
+  return $means
+}
+
+# Array
+# The array's clock gate hangs on the root. Whichever side is early then gets one buffer at a
+# time at the clock entry: ahead of the gate, or between the root and the rest of the tree.
+[$gate findITerm CLK] connect $root_net
+set gate_net $root_net
+set tree_net $root_net
+lassign [$gate getLocation] entry_x entry_y
+set step 0
+while {1} {
+  set means [mean_arrivals $tile_tree]
+  set offset [expr {[dict get $means tile] - [dict get $means top]}]
+  utl::info FLW 947 [format "clock balance %d: top registers %.1f ps, tile registers %.1f ps, SRAMs %.1f ps" \
+    $step [dict get $means top] [dict get $means tile] [dict get $means sram]]
+  if {abs($offset) < 12 || $step >= 8} {
+    break
+  }
+  incr step
+  set name clkbalance_$step
+  set inst [odb::dbInst_create $block $buffer_master $name]
+  set net [odb::dbNet_create $block ${name}_out]
+  $net setSigType CLOCK
+  [$inst findITerm Y] connect $net
+  $inst setLocation [expr {$entry_x - $step * [$buffer_master getWidth]}] $entry_y
+  $inst setPlacementStatus PLACED
+  if {$offset < 0} {
+    [$inst findITerm A] connect $gate_net
+    [$gate findITerm CLK] connect $net
+    set gate_net $net
+  } else {
+    foreach load [$tree_net getITerms] {
+      if {[$load isInputSignal] && [$load getInst] ne $gate && [[$load getInst] getName] ne "clkbalance_[expr {$step - 1}]"} {
+        $load disconnect
+        $load connect $net
+      }
+    }
+    [$inst findITerm A] connect $tree_net
+    set tree_net $net
+  }
+}
+
+# Timing repair against the built tree
+# Port budgets count from the registers' mean clock arrival, which exists only now.
+set ::clock_tree_built 1
+read_sdc $::env(PROJECT_SDC_FILE)
+estimate_parasitics -placement
+
+source $::env(PROJECT_ROOT)/flow/common/repair_cells.tcl
+repair_timing_helper
+
+detailed_placement
+check_placement -verbose
+estimate_parasitics -placement
+report_tns
+report_wns
+report_worst_slack -min
