@@ -11,7 +11,7 @@ PYTHON_EXE ?= /opt/eda/bin/python3
 DONT_USE_CELLS = *x1p*_ASAP7* *xp*_ASAP7* ICG* DFFHQx4_ASAP7_75t_* SDFL* SDFH* *_ASAP7_75t_SL
 
 # The flow's make goes by file dates, so tracked files are first dated at their last commit.
-RESTORED_DATES := $(shell scripts/restore_dates.sh)
+RESTORED_DATES := $(shell $(PYTHON_EXE) scripts/restore_dates.py)
 
 TILE_WORK = $(CURDIR)/build/tile
 TILE_RESULTS = $(TILE_WORK)/results/asap7/mta_tile/base
