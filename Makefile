@@ -20,7 +20,7 @@ TILE_FLOW = $(MAKE) --no-print-directory -C $(FLOW_HOME) \
   NUM_CORES=$(NUM_CORES) DONT_USE_CELLS='$(DONT_USE_CELLS)'
 
 .PHONY: bench-mults2 tile-synth tile-floorplan tile-place tile-detail-place tile-cts tile-grt tile-route \
-  tile-final tile-abstract tile-check-floorplan tile-early tile-timing tile-picture ci
+  tile-final tile-abstract tile-check-floorplan tile-early tile-timing tile-picture ci signoff
 
 # Tile stages
 tile-synth:
@@ -75,6 +75,10 @@ tile-picture:
 
 ci:
 	bash scripts/ci.sh
+
+# Both levels from their sources to GDS, then sign-off and the own checks
+signoff:
+	bash scripts/signoff.sh
 
 # Separate build at two multipliers per cell (review finding R4); signoff's benches
 # read the RTL at its default of four, so this one runs on its own.

@@ -60,11 +60,11 @@ set_output_delay {*}$core_reference -max $core_scan_budget $core_scan_out
 set_output_delay {*}$core_reference -min 0 $core_scan_out
 
 # In the flow scan_en is left free, so that shift paths get hold repair. It changes only
-# between shift cycles, which run at 100 MHz, so the flow gives it ten core cycles for
-# setup and keeps its hold check at the launch edge. Both sign-off modes hold it constant.
+# between shift cycles, which run at 100 MHz, so the flow gives it ten core periods to
+# reach every flop of both clocks, and keeps its hold checks. Both sign-off modes hold it
+# constant.
 if {![info exists scan_enable_held]} {
-  set_multicycle_path -setup 10 -from [get_ports scan_en]
-  set_multicycle_path -hold 9 -from [get_ports scan_en]
+  set_max_delay [expr {10 * $clock_period}] -from [get_ports scan_en]
 }
 
 set_input_delay {*}$ring_reference -max 5000 [get_ports {scan_in[10]}]

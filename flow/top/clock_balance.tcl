@@ -9,32 +9,65 @@ set root_net [[$block findBTerm clk] getNet]
 set gate [$block findInst u_array_clock_gate.u_icg]
 set buffer_master [$db findMaster BUFx12_ASAP7_75t_L]
 
-proc is_register {master_name} {
-  return [regexp {^(SDF|DFF|ASYNC_DFF|DHL|DLL)} $master_name]
-}
-
 proc center {box} {
   return [list [expr {([$box xMin] + [$box xMax]) / 2}] [expr {([$box yMin] + [$box yMax]) / 2}]]
 }
 
 # SRAMs
-# Each goes on the input net of the leaf buffer nearest its clock pin, one buffer stage ahead
-# of the registers around it. Its inputs then see the early clock that their 50 ps hold needs.
-set leaves {}
-foreach inst [$block getInsts] {
-  if {![string match clkbuf* [$inst getName]]} {
-    continue
-  }
-  set output [[$inst findITerm Y] getNet]
-  foreach load [$output getITerms] {
-    if {[is_register [[[$load getInst] getMaster] getName]]} {
-      lappend leaves [list $inst {*}[center [$inst getBBox]]]
-      break
+# Each goes on the net of the root tree (buffers only, no clock gate) nearest its clock pin
+# among those that arrive about 40 ps ahead of the mean register, since its inputs need 50 ps
+# of hold at every corner. Nets within 12 ps of that target count as equal.
+proc root_tree_buffers {root_net} {
+  set found {}
+  set front [list $root_net]
+  while {[llength $front]} {
+    set net [lindex $front 0]
+    set front [lrange $front 1 end]
+    foreach iterm [$net getITerms] {
+      set inst [$iterm getInst]
+      if {[$iterm isInputSignal] && [string match BUF* [[$inst getMaster] getName]]} {
+        lappend found $inst
+        lappend front [[$inst findITerm Y] getNet]
+      }
     }
   }
+  return $found
 }
-if {![llength $leaves]} {
-  utl::error FLW 944 "clock balance: the tree has no leaf buffers named clkbuf*"
+
+proc rise_arrival {name} {
+  set path [sta::vertex_worst_arrival_path_rf [lindex [[sta::find_pin $name] vertices] 0] rise max]
+  if {$path eq "NULL"} {
+    return ""
+  }
+  return [expr {[$path arrival] * 1e12}]
+}
+
+estimate_parasitics -placement
+sta::worst_slack_cmd max
+set register_sum 0
+set register_count 0
+foreach pin [sta::all_registers -clock_pins] {
+  set cell [sta::get_name [[$pin instance] cell]]
+  if {$cell eq "mta_tile" || $cell eq "fakeram7_64x256"} {
+    continue
+  }
+  set path [sta::vertex_worst_arrival_path_rf [lindex [$pin vertices] 0] rise max]
+  if {$path ne "NULL"} {
+    set register_sum [expr {$register_sum + [$path arrival] * 1e12}]
+    incr register_count
+  }
+}
+set sram_target [expr {$register_sum / max(1, $register_count) - 40}]
+
+set taps {}
+foreach buffer [root_tree_buffers $root_net] {
+  set arrival [rise_arrival [$buffer getName]/Y]
+  if {$arrival ne ""} {
+    lappend taps [list [[$buffer findITerm Y] getNet] $arrival {*}[center [$buffer getBBox]]]
+  }
+}
+if {![llength $taps]} {
+  utl::error FLW 944 "clock balance: the root tree has no buffers"
 }
 
 foreach inst [$block getInsts] {
@@ -44,13 +77,17 @@ foreach inst [$block getInsts] {
   set clock_pin [$inst findITerm clk]
   lassign [center [$clock_pin getBBox]] x y
   set best {}
-  foreach leaf $leaves {
-    set distance [expr {abs([lindex $leaf 1] - $x) + abs([lindex $leaf 2] - $y)}]
-    if {![llength $best] || $distance < [lindex $best 0]} {
-      set best [list $distance [lindex $leaf 0]]
+  foreach tap $taps {
+    lassign $tap net arrival tap_x tap_y
+    set distance [expr {(abs($tap_x - $x) + abs($tap_y - $y)) / $dbu}]
+    set score [expr {max(0, abs($arrival - $sram_target) - 12) * 10 + $distance}]
+    if {![llength $best] || $score < [lindex $best 0]} {
+      set best [list $score $net $arrival $distance]
     }
   }
-  $clock_pin connect [[[lindex $best 1] findITerm A] getNet]
+  $clock_pin connect [lindex $best 1]
+  utl::info FLW 950 [format "%s clocked from %s: %.1f ps at the net, target %.1f ps, %.0f um away" \
+    [$inst getName] [[lindex $best 1] getName] [lindex $best 2] $sram_target [lindex $best 3]]
 }
 
 # Arrivals at SS
@@ -60,7 +97,9 @@ proc tile_tree_delay {} {
   set text [read [open $::env(TILE_SLOW_LIB)]]
   set values {}
   foreach kind {min_clock_tree_path max_clock_tree_path} {
-    if {![regexp "timing_type : $kind;\\s*cell_rise\\(scalar\\) \\{\\s*values\\(\"(\[0-9.\]+)\"\\)" $text -> value]} {
+    set pattern "timing_type : $kind;"
+    append pattern {\s*cell_rise\(scalar\) \{\s*values\("([0-9.]+)"\)}
+    if {![regexp $pattern $text -> value]} {
       utl::error FLW 945 "clock balance: no $kind in $::env(TILE_SLOW_LIB)"
     }
     lappend values $value

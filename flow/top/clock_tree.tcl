@@ -41,10 +41,10 @@ foreach iterm [$array_net getITerms] {
   set south [expr {min($south, [$box yMin])}]
   set north [expr {max($north, [$box yMax])}]
   set pin_box [$iterm getBBox]
-  dict lappend tile_pins [expr {$row < 2 ? "north" : "south"}] $column \
-    [list $iterm [expr {([$pin_box xMin] + [$pin_box xMax]) / 2}]]
+  set side [expr {$row < 2 ? "north" : "south"}]
+  dict lappend tile_pins "$side $column" [list $iterm [expr {([$pin_box xMin] + [$pin_box xMax]) / 2}]]
 }
-if {[dict size $tile_pins] != 2} {
+if {[dict size $tile_pins] != 4} {
   utl::error FLW 942 "clock tree: the array clock reaches no tile clock pins"
 }
 
@@ -88,7 +88,8 @@ foreach side {north south} {
   set trunk_net [clock_buffer clkarray_${side} $buffer_master [expr {$west - $halo - $width}] $strip_y $root_net]
   lappend branch_nets $trunk_net
 
-  dict for {column pins} [dict get $tile_pins $side] {
+  foreach column {0 1} {
+    set pins [dict get $tile_pins "$side $column"]
     set x [expr {[lindex $pins 0 1] - $width / 2}]
     set column_net [clock_buffer clkarray_${side}_c${column} $buffer_master $x $strip_y $trunk_net]
     foreach pin $pins {
