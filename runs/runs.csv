@@ -22,3 +22,5 @@ top_r5,top,place,-0.191,-25.616,0.020,,,,decode registers pre-placed in the nort
 top_r6,top,place,-0.121,-4.856,0.020,,,2695,adders without the stock map: 20413 cells and no ripple half adders; 315 failing endpoints left
 top_r7,top,place,-0.121,-0.950,0.018,,,3350,spec pin order; tile 108 x 54; 63 failing endpoints, worst two scan ports in func; floorplan checks and early sign-off pass
 top_r8,top,place,-0.134,-0.571,0.018,,,3620,current RTL with registered dispatch; 25 failing endpoints; functional paths within -38 ps, scan ports in func -134 ps
+top_r9,top,place,-0.139,-0.185,0.018,,,,scan entry registers placed midway to tile row 0; only those two endpoints fail
+top_r9,top,cts,,,,,,,first top tree: register mean 556 ps at SS; repair stalled on scan_en into ring_clk flops; stopped
