@@ -125,3 +125,6 @@ check-cell-mix:
 
 # Top-level stages and checks
 include flow/top/top.mk
+
+# Flat timing, clock tree and channel checks of the whole array
+include flow/checks.mk

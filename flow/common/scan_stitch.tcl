@@ -127,6 +127,43 @@ proc remove_floating {net} {
   odb::dbNet_destroy $net
 }
 
+# Serpentine in an even number of strips about 2 um wide, so the chain starts and ends at
+# the port edge
+proc serpentine {band across along start_low} {
+  global scan_block
+  set dbu [$scan_block getDbUnitsPerMicron]
+  set first [lindex $band 0 [expr {$across + 1}]]
+  set last [lindex $band end [expr {$across + 1}]]
+  set strips [expr {max(2, 2 * round(abs($last - $first) / (4.32 * $dbu)))}]
+  set strip_width [expr {max(1.0, double(abs($last - $first)) / $strips)}]
+  set ordered {}
+  for {set s 0} {$s < $strips} {incr s} {
+    set strip {}
+    foreach entry $band {
+      set offset [expr {abs([lindex $entry [expr {$across + 1}]] - $first)}]
+      if {min(int($offset / $strip_width), $strips - 1) == $s} {
+        lappend strip $entry
+      }
+    }
+    set forward [expr {($s % 2 == 0) == $start_low}]
+    set strip [lsort -integer [expr {$forward ? "-increasing" : "-decreasing"}] \
+      -index [expr {$along + 1}] $strip]
+    lappend ordered {*}$strip
+  }
+  return $ordered
+}
+
+# Clock gate that drives a flop's clock pin, or the clock port
+proc clock_gate {iterm} {
+  set net [$iterm getNet]
+  foreach driver [$net getITerms] {
+    if {[$driver isOutputSignal]} {
+      return [[$driver getInst] getName]
+    }
+  }
+  return root
+}
+
 proc move_nearest {ordered bterm position} {
   set box [[lindex [$bterm getBPins] 0] getBBox]
   set x [expr {([$box xMin] + [$box xMax]) / 2}]
@@ -203,25 +240,27 @@ dict for {clock ports} $chains {
     lassign [lindex $ports $k] in_port out_port
     set band [lrange $placed [expr {$k * $per_chain}] [expr {($k + 1) * $per_chain - 1}]]
 
-    # Serpentine in an even number of strips about 2 um wide, so the chain starts and ends
-    # at the port edge.
-    set first [lindex $band 0 [expr {$across + 1}]]
-    set last [lindex $band end [expr {$across + 1}]]
-    set strips [expr {max(2, 2 * round(abs($last - $first) / (4.32 * $dbu)))}]
-    set strip_width [expr {max(1.0, double(abs($last - $first)) / $strips)}]
-    set ordered {}
-    for {set s 0} {$s < $strips} {incr s} {
-      set strip {}
+    # Flops behind one clock gate share a branch of the tree, so at the top a chain takes them
+    # together: a hop between two branches can need a few hundred ps of hold repair.
+    if {[info exists ::env(SCAN_GROUP_BY_GATE)] && $::env(SCAN_GROUP_BY_GATE)} {
+      set groups [dict create]
       foreach entry $band {
-        set offset [expr {abs([lindex $entry [expr {$across + 1}]] - $first)}]
-        if {min(int($offset / $strip_width), $strips - 1) == $s} {
-          lappend strip $entry
-        }
+        dict lappend groups [clock_gate [[lindex $entry 0] findITerm CLK]] $entry
       }
-      set forward [expr {($s % 2 == 0) == $start_low}]
-      set strip [lsort -integer [expr {$forward ? "-increasing" : "-decreasing"}] \
-        -index [expr {$along + 1}] $strip]
-      lappend ordered {*}$strip
+      set centres {}
+      dict for {gate entries} $groups {
+        set sum 0
+        foreach entry $entries {
+          set sum [expr {$sum + [lindex $entry [expr {$across + 1}]]}]
+        }
+        lappend centres [list $gate [expr {$sum / [llength $entries]}]]
+      }
+      set ordered {}
+      foreach centre [lsort -real [string map {-integer -real} $band_order] -index 1 $centres] {
+        lappend ordered {*}[serpentine [dict get $groups [lindex $centre 0]] $across $along $start_low]
+      }
+    } else {
+      set ordered [serpentine $band $across $along $start_low]
     }
 
     # At the top a band can end in the north strip, across the die from its port. The flop

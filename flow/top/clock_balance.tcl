@@ -13,16 +13,119 @@ proc center {box} {
   return [list [expr {([$box xMin] + [$box xMax]) / 2}] [expr {([$box yMin] + [$box yMax]) / 2}]]
 }
 
+# Gated branches
+# The tree builder balances the branches below the top's 43 clock gates, and its own tree of
+# the ungated registers (net clk_regs), only coarsely: their registers' mean arrivals spread
+# over about 150 ps at SS. Each branch that is early gets delay buffers at its root until it
+# is within 15 ps of the latest.
+proc gate_of {iterm} {
+  set net [$iterm getNet]
+  for {set level 0} {$level < 40 && $net ne "NULL"} {incr level} {
+    set driver ""
+    foreach candidate [$net getITerms] {
+      if {[$candidate isOutputSignal]} {
+        set driver [$candidate getInst]
+      }
+    }
+    if {$driver eq ""} {
+      return ""
+    }
+    if {[string match ICG* [[$driver getMaster] getName]] || [$net getName] eq "clk_regs"} {
+      return $driver
+    }
+    set net [[$driver findITerm A] getNet]
+  }
+  return ""
+}
+
+proc branch_means {} {
+  estimate_parasitics -placement
+  sta::worst_slack_cmd max
+  set sums {}
+  foreach pin [sta::all_registers -clock_pins] {
+    set inst [sta::sta_to_db_inst [$pin instance]]
+    set clock_pin [$inst findITerm CLK]
+    if {$clock_pin eq "NULL"} {
+      continue
+    }
+    set gate [gate_of $clock_pin]
+    if {$gate eq "" || [$gate getName] eq "u_array_clock_gate.u_icg"} {
+      continue
+    }
+    set path [sta::vertex_worst_arrival_path_rf [lindex [$pin vertices] 0] rise max]
+    if {$path eq "NULL"} {
+      continue
+    }
+    dict lappend sums $gate [expr {[$path arrival] * 1e12}]
+  }
+  set means {}
+  dict for {gate arrivals} $sums {
+    dict set means $gate [expr {[tcl::mathop::+ {*}$arrivals] / [llength $arrivals]}]
+  }
+  return $means
+}
+
+proc delay_branch {gate count master} {
+  set block [ord::get_db_block]
+  lassign [$gate getLocation] x y
+  for {set k 0} {$k < $count} {incr k} {
+    set pin [$gate findITerm GCLK]
+    if {$pin eq "NULL"} {
+      set pin [$gate findITerm Y]
+    }
+    set output [$pin getNet]
+    set name clkdelay_[incr ::clock_delay_count]
+    set buffer [odb::dbInst_create $block $master $name]
+    set net [odb::dbNet_create $block ${name}_out]
+    $net setSigType CLOCK
+    foreach load [$output getITerms] {
+      if {[$load isInputSignal]} {
+        $load disconnect
+        $load connect $net
+      }
+    }
+    [$buffer findITerm A] connect $output
+    [$buffer findITerm Y] connect $net
+    $buffer setLocation $x $y
+    $buffer setPlacementStatus PLACED
+  }
+}
+
+set ::clock_delay_count 0
+set delay_master [$db findMaster BUFx4_ASAP7_75t_L]
+for {set pass 0} {$pass < 3} {incr pass} {
+  set means [branch_means]
+  set latest [tcl::mathfunc::max {*}[dict values $means]]
+  set earliest [tcl::mathfunc::min {*}[dict values $means]]
+  utl::info FLW 951 [format "branch balance %d: %d gated branches from %.1f to %.1f ps, %d delay buffers" \
+    $pass [dict size $means] $earliest $latest $::clock_delay_count]
+  set added 0
+  dict for {branch mean} $means {
+    set count [expr {int(($latest - 15 - $mean) / 22.0)}]
+    if {$count > 0} {
+      delay_branch $branch [expr {min($count, 12)}] $delay_master
+      incr added
+    }
+  }
+  if {!$added} {
+    break
+  }
+}
+
 # SRAMs
-# Each goes on the net of the root tree (buffers only, no clock gate) nearest its clock pin
-# among those that arrive about 40 ps ahead of the mean register, since its inputs need 50 ps
-# of hold at every corner. Nets within 12 ps of that target count as equal.
+# Each gets its own buffer at its clock pin, fed from a nearby net of the root tree (buffers
+# only, no clock gate) that arrives about 40 ps ahead of the mean register once the buffer
+# and its wire (about 60 ps) are added, since the SRAM inputs need 50 ps of hold at every
+# corner. Distance and arrival trade at 1 um for 1 ps.
 proc root_tree_buffers {root_net} {
   set found {}
   set front [list $root_net]
   while {[llength $front]} {
     set net [lindex $front 0]
     set front [lrange $front 1 end]
+    if {$net eq "NULL"} {
+      continue
+    }
     foreach iterm [$net getITerms] {
       set inst [$iterm getInst]
       if {[$iterm isInputSignal] && [string match BUF* [[$inst getMaster] getName]]} {
@@ -70,6 +173,7 @@ if {![llength $taps]} {
   utl::error FLW 944 "clock balance: the root tree has no buffers"
 }
 
+set sram_buffer [$db findMaster BUFx8_ASAP7_75t_L]
 foreach inst [$block getInsts] {
   if {[[$inst getMaster] getName] ne "fakeram7_64x256"} {
     continue
@@ -80,14 +184,29 @@ foreach inst [$block getInsts] {
   foreach tap $taps {
     lassign $tap net arrival tap_x tap_y
     set distance [expr {(abs($tap_x - $x) + abs($tap_y - $y)) / $dbu}]
-    set score [expr {max(0, abs($arrival - $sram_target) - 12) * 10 + $distance}]
+    set score [expr {max(0, abs($arrival + 60 - $sram_target) - 15) * 2 + $distance * 2}]
     if {![llength $best] || $score < [lindex $best 0]} {
       set best [list $score $net $arrival $distance]
     }
   }
-  $clock_pin connect [lindex $best 1]
-  utl::info FLW 950 [format "%s clocked from %s: %.1f ps at the net, target %.1f ps, %.0f um away" \
-    [$inst getName] [[lindex $best 1] getName] [lindex $best 2] $sram_target [lindex $best 3]]
+
+  # own buffer at the clock pin
+  set name clksram_[string map {. _ [ _ ] _ \\ ""} [$inst getName]]
+  set buffer [odb::dbInst_create $block $sram_buffer $name]
+  [$buffer findITerm A] connect [lindex $best 1]
+  set net [odb::dbNet_create $block ${name}_out]
+  $net setSigType CLOCK
+  [$buffer findITerm Y] connect $net
+  $clock_pin connect $net
+  $buffer setLocation [expr {int($x)}] [expr {int($y)}]
+  $buffer setPlacementStatus PLACED
+
+  set tap [lindex $best 1]
+  estimate_parasitics -placement
+  sta::worst_slack_cmd max
+  set arrival [rise_arrival [$inst getName]/clk]
+  utl::info FLW 950 [format "%s clocked from %s: %.1f ps, target %.1f ps, %.0f um away" \
+    [$inst getName] [$tap getName] $arrival $sram_target [lindex $best 3]]
 }
 
 # Arrivals at SS

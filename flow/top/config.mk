@@ -62,6 +62,7 @@ export PDN_TCL = $(PROJECT_ROOT)/flow/top/pdn.tcl
 export SCAN_CHAINS = clk:scan_in[8]:scan_out[8] clk:scan_in[9]:scan_out[9] \
   ring_clk:scan_in[10]:scan_out[10]
 export SCAN_ENDS_AT_PORTS = 1
+export SCAN_GROUP_BY_GATE = 1
 # The entry registers of chains 0 to 7 are part of those chains already.
 export SCAN_EXCLUDE = *scan_entry_q*
 
