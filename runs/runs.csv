@@ -24,3 +24,5 @@ top_r7,top,place,-0.121,-0.950,0.018,,,3350,spec pin order; tile 108 x 54; 63 fa
 top_r8,top,place,-0.134,-0.571,0.018,,,3620,current RTL with registered dispatch; 25 failing endpoints; functional paths within -38 ps, scan ports in func -134 ps
 top_r9,top,place,-0.139,-0.185,0.018,,,,scan entry registers placed midway to tile row 0; only those two endpoints fail
 top_r9,top,cts,,,,,,,first top tree: register mean 556 ps at SS; repair stalled on scan_en into ring_clk flops; stopped
+top_r10,top,cts,-0.024,,-0.204,,,,hold repair stopped at 6135 buffers (RSZ-0060); gated branches 513-652 ps apart; skew 262 ps
+top_r11,top,place,0.004,0.000,0.018,,,,entry registers at their pins and chains by clock gate; every endpoint met at SS

@@ -322,7 +322,7 @@ puts "utilization [format %.1f $utilization]%"
 incr checked
 
 # Scan
-# No plain flop is left, every scan flop shifts with scan_en, and each chain of the top's own
+# No plain flop is left but the scan entry registers, every scan flop shifts with scan_en, and each chain of the top's own
 # ends on a port, never on a synchronizer's first stage.
 proc port_behind {net} {
   for {set depth 0} {$depth < 20 && $net ne "NULL"} {incr depth} {
@@ -343,7 +343,10 @@ set scan_flops 0
 foreach inst $cells {
   set master [[$inst getMaster] getName]
   if {[string match DFFHQN* $master]} {
-    fail "[$inst getName] is a plain flop"
+    # Only the entry registers of chains 0 to 7 may stay plain, each fed by its scan input.
+    if {![regexp {^scan_in\[[0-7]\]$} [port_behind [[$inst findITerm D] getNet]]]} {
+      fail "[$inst getName] is a plain flop"
+    }
   }
   if {![string match SDFH* $master]} {
     continue
