@@ -309,8 +309,10 @@ set ::clock_tree_built 1
 read_sdc $::env(PROJECT_SDC_FILE)
 estimate_parasitics -placement
 
+# The skew left inside the large branches costs several thousand hold buffers, over the
+# resizer's default cap of 20% of the instances.
 source $::env(PROJECT_ROOT)/flow/common/repair_cells.tcl
-repair_timing_helper
+repair_timing_helper -max_buffer_percent 45
 
 detailed_placement
 check_placement -verbose

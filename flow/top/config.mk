@@ -83,3 +83,9 @@ export POST_CTS_TCL = $(PROJECT_ROOT)/flow/top/clock_balance.tcl
 
 # Final report
 export PRE_FINAL_REPORT_TCL = $(PROJECT_ROOT)/flow/top/final_report.tcl
+
+# Global route
+# The SRAM pin edges in the south-west corner and the north strip keep about 200 of a million
+# global-route demands over capacity after 30 rounds (a trial on run 10's placement); the
+# detailed router is left to clear them.
+export GLOBAL_ROUTE_ARGS = -congestion_iterations 30 -congestion_report_iter_step 5 -allow_congestion -verbose
