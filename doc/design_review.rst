@@ -73,8 +73,9 @@ their fixes are part of :doc:`interface`. The fixes are written into
        logic and pins only (about 30 um). The array's top edge sits below the
        keep-out, and the column feeder continues in the gap. SRAMs stand
        upright only.
-     - First floorplan run: macro placement legal, keep-out clear, picture in
-       the run record.
+     - Top run 11: ``make top-check`` passes 984 checks on the placed top
+       (SRAMs upright, keep-out clear, utilization 50.8%), picture in its run
+       record.
    * - R6
      - Hold at the SRAM inputs. The SRAMs need 50 ps of hold at every corner,
        and a flop gives 31 to 35 ps of clock-to-QN at FF. Two to five buffers
@@ -84,8 +85,9 @@ their fixes are part of :doc:`interface`. The fixes are written into
      - Each SRAM is clocked about 40 ps ahead of the flops that feed it, on its
        own branch inside the skew window. Write paths keep about 600 ps of
        setup slack.
-     - Hold buffer area script at the top after the first routed run. SRAM
-       clock arrivals in the flat timing run.
+     - Top run 11: SRAM clock arrivals 545.6 to 575.5 ps against a target of
+       566.3 ps at the tree stage; hold buffer area by ``make check-cell-mix``
+       and SRAM arrivals by ``make check-clock-tree`` on the routed top.
    * - R7
      - The cell gave slice writes priority over an accumulate in the same
        stage-2 cycle. Each stage holds one op, so the two cannot meet, and the
@@ -121,7 +123,8 @@ their fixes are part of :doc:`interface`. The fixes are written into
        down each tile column over M7 from the north and south strips. Each
        tile input carries a delay cell inside the tile, set by the tile's
        minimum input delay.
-     - Flat timing run at FF, with the tile-to-tile paths reported apart.
+     - ``make check-flat-timing CORNER=fast`` on top run 11 and tile run 4,
+       with the tile-to-tile paths reported apart.
    * - R11
      - One ICGx1 on a 32-bit accumulator group (about 19 fF) gives about 143 ps
        of clock slew at TT against the 60 ps limit, and the kit bars resizing
@@ -145,7 +148,8 @@ their fixes are part of :doc:`interface`. The fixes are written into
      - The mesh is cut out of the keep-out. The IR limit is shared 0.5% to the
        tile and 2.5% to the top, and the top is fed at the cluster grid's
        points on M9.
-     - Sign-off ir at both levels.
+     - Sign-off ir at the tile (tile run 4, 0.124%) and at the top (top run
+       11).
    * - S1
      - With R3's fix, a core reset dropped ``issue_ready`` and ``result_valid``
        asynchronously, between ``clk`` edges, into an issuer still running on

@@ -652,7 +652,7 @@ The tree as built
 
 The array branch is built by ``flow/top/clock_tree.tcl`` before the tree builder runs:
 the array clock gate beside the ``clk`` pin, a root buffer, one trunk buffer to each strip
-and one buffer per tile column in each strip, all on the double-width rule. The tree
+and one buffer per tile column in each strip. The tree
 builder then makes the tree of the top's registers and clock gates alone.
 ``flow/top/clock_balance.tcl`` afterwards delays each early gated branch to the latest,
 gives each SRAM its own buffer from a nearby net of the root tree, and hangs the array
@@ -662,7 +662,10 @@ arrival plus the tile's own tree from its slow view) to the top registers' mean.
 Top run 11 at SS with placement parasitics read: gated branches from 473.9 to 625.7 ps
 before and 592.1 to 627.1 ps after 62 delay buffers, the SRAMs 545.6 to 575.5 ps against a
 target of 566.3 ps, and the tiles' registers at 607.0 ps against the top's mean of
-610.1 ps after five buffers ahead of the array's gate. This misses the budget below: the
+610.1 ps after five buffers ahead of the array's gate. The branch routes at default width, not on the double-width rule planned above: with
+overflow left at the SRAM pin edges, the global router drops such a rule one net at a time
+and starts its rounds again, so the flow clears every clock net's rule before global
+routing. This misses the budget below: the
 top's mean alone is past the 595 ps insertion limit, and the registers inside the large
 branches spread by up to 180 ps, which hold repair then pays for with about 6,500 buffers.
 

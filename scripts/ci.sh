@@ -30,8 +30,8 @@ step() {
 step model /usr/bin/python3 -m pytest -q model
 
 # Function at both levels
-step tile_function signoff run signoff/mta_tile.toml --only lock,design,bench --out "$out/tile_function"
-step top_function signoff run signoff/mta_top.toml --only lock,design,bench,mutants -j 8 --out "$out/top_function"
+step tile_function signoff run signoff/mta_tile.toml --only lock,design,bench,coverage --out "$out/tile_function"
+step top_function signoff run signoff/mta_top.toml --only lock,design,bench,coverage,mutants -j 8 --out "$out/top_function"
 step bench_mults2 make bench-mults2
 step reset_xsim make check-reset-xsim
 

@@ -99,10 +99,4 @@ foreach side {north south} {
   }
 }
 
-# Double width and spacing on the branch, which crosses the tiles on M7
-set rule {M2 0.036 M3 0.036 M4 0.048 M5 0.048 M6 0.064 M7 0.064}
-create_ndr -name clock_double -width $rule -spacing $rule
-foreach net $branch_nets {
-  assign_ndr -ndr clock_double -net [$net getName]
-}
 utl::info FLW 943 "Array clock branch: [llength $branch_nets] nets, 7 buffers, 8 tile clock pins."

@@ -86,6 +86,9 @@ export PRE_FINAL_REPORT_TCL = $(PROJECT_ROOT)/flow/top/final_report.tcl
 
 # Global route
 # The SRAM pin edges in the south-west corner and the north strip keep about 200 of a million
-# global-route demands over capacity after 30 rounds (a trial on run 10's placement); the
-# detailed router is left to clear them.
-export GLOBAL_ROUTE_ARGS = -congestion_iterations 30 -congestion_report_iter_step 5 -allow_congestion -verbose
+# global-route demands over capacity after 30 rounds (a trial on run 10's placement). The
+# detailed router is left to clear them, and the global router stops after 12 rounds.
+# Repair at global route would run those rounds again, so the tree stage's repair stands.
+export PRE_GLOBAL_ROUTE_TCL = $(PROJECT_ROOT)/flow/top/global_route_pre.tcl
+export GLOBAL_ROUTE_ARGS = -congestion_iterations 12 -congestion_report_iter_step 4 -allow_congestion -verbose
+export SKIP_INCREMENTAL_REPAIR = 1

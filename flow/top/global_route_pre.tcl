@@ -1,0 +1,14 @@
+# Clock nets at default width
+
+# With overflow left at the SRAM pin edges, the global router drops the non-default rule of
+# one net in a congested region and starts its rounds again, once for each such net (run 11
+# lost the rule on four tile column nets that way before it was stopped). The clock nets,
+# the tree builder's and the array branch, therefore route at default width.
+set cleared 0
+foreach net [[ord::get_db_block] getNets] {
+  if {[$net getNonDefaultRule] ne "NULL"} {
+    $net setNonDefaultRule NULL
+    incr cleared
+  }
+}
+utl::info FLW 952 "Cleared the non-default rule of $cleared nets."
