@@ -12,3 +12,16 @@ foreach net [[ord::get_db_block] getNets] {
   }
 }
 utl::info FLW 952 "Cleared the non-default rule of $cleared nets."
+
+# Overflow allowed in the incremental rounds too
+# The stock stage passes its arguments only to the first global_route; the incremental calls
+# after repair would stop on the same overflow (GRT-0116).
+if {[info commands stock_global_route] eq ""} {
+  rename global_route stock_global_route
+  proc global_route {args} {
+    if {"-end_incremental" in $args && "-allow_congestion" ni $args} {
+      lappend args -allow_congestion
+    }
+    stock_global_route {*}$args
+  }
+}
