@@ -81,6 +81,11 @@ export CTS_BUF_LIST = BUFx4_ASAP7_75t_L BUFx8_ASAP7_75t_L BUFx12_ASAP7_75t_L
 export PRE_CTS_TCL = $(PROJECT_ROOT)/flow/top/clock_tree.tcl
 export POST_CTS_TCL = $(PROJECT_ROOT)/flow/top/clock_balance.tcl
 
+# GDS
+# The kit has no layout of the SRAM, so its cells stay empty in the merged GDS.
+export ADDITIONAL_GDS = $(wildcard $(TILE_VIEWS)/6_final.gds)
+export GDS_ALLOW_EMPTY = fakeram.*
+
 # Final report
 export PRE_FINAL_REPORT_TCL = $(PROJECT_ROOT)/flow/top/final_report.tcl
 
