@@ -12,10 +12,25 @@ everything seen at the ports in [doc/interface.rst](doc/interface.rst).
 
 ![Routed tile, 108 x 54 um](runs/tile_r4_final.png)
 
-**Status: not signed off.** The trial netlist is complete at full size. The
-tile (above) is routed and its own `signoff run` gives SIGNOFF PASS (tile run
-4, figures in runs/signoff.csv). The top has been synthesized and placed with
-the tile's views and has not been routed, and its placed timing is not closed.
+**Status: not signed off.** Both levels are built at full size. The tile
+(above) is routed and its own `signoff run` gives SIGNOFF PASS, again on a
+rebuild from the committed files in this commit's history (tile run 4, figures
+in runs/signoff.csv). The top is placed with every endpoint met at SS (top run
+11) and has a clock tree; its routing, GDS and full sign-off are the open items,
+together with the top's clock skew and insertion delay, which are over their
+limits.
+
+**RTL freeze.** The RTL is frozen from commit f1d1ff5 on. Later changes need a
+reason from a report, a review or a failing test. At the freeze:
+
+| Item | Value | Source |
+|---|---|---|
+| Tile synthesized standard-cell area | 2,778.7 um2 (21,542 cells) | tile run 3 synthesis, rebuilt identically this session |
+| Top synthesized standard-cell area | 2,910.3 um2 (22,053 cells in the synthesis report, SRAMs counted as cells) | top run 11 synthesis |
+| SRAM area | 12,449 um2 (8 x fakeram7_64x256, 33.25 x 46.8 um each) | the kit's LEF |
+| Tile outline | 108.000 x 54.000 um | tile run 4 |
+| Array outline | 220.032 x 228.096 um (4 x 2 tiles, 4.032 um channels) | top run 11 floorplan |
+| Die outline | 267.462 x 318.330 um | top run 11 floorplan |
 
 ## Targets and results
 
@@ -27,25 +42,26 @@ the tile's views and has not been routed, and its placed timing is not closed.
 | Tile cells at first synthesis | about 25,000 (ceiling 50,000) | 21,542 | tile run 3 |
 | Tile setup slack at SS, routed and extracted | at least 0 | +16.8 ps | tile run 4, `signoff` |
 | Tile hold slack at FF, routed and extracted | at least 0 | +0.7 ps | tile run 4, `signoff` |
-| Tile hold buffer area | under 8% | 4.2% | tile run 4 |
-| Tile SLVT share | at most 25% | 0.4% | tile run 4 |
+| Tile hold buffer area | under 8% | 4.15% | tile run 4, `make check-cell-mix` |
+| Tile SLVT share | at most 25% | 0.43% | tile run 4, `make check-cell-mix` |
 | Tile utilization | 58% | 57.8% | tile run 4 |
 | Tile static IR drop (share of 3%) | 0.5% | 0.124% at 11.4 mW | tile run 4, `signoff` |
 | Tile DRC, LVS, equivalence, crossings | clean | pass | tile run 4, `signoff` |
+| Tile scan chains | shift through every chain | 4 chains, 1,806 flops | tile run 4, `make check-scan` |
 | Coverage, lines and branches | 90% | 100% and 99.3% | `signoff --only coverage` at the top |
 | Mutants caught | 26 of 30, 14 of 20 control | 29 and 16 | `signoff --only mutants` at the top |
-| Top cells at first synthesis | about 14,000 (ceiling 28,000) | 20,712 | top run 1 |
-| Top placed setup slack at SS | within 47 ps of 0 | -134 ps (scan ports in func); functional paths -38 ps | top run 8 |
-| Clock skew, insertion delay, top IR drop, top DRC and LVS | requirements section 5 | not run yet | |
+| Top cells at first synthesis | about 14,000 (ceiling 28,000) | 22,053 | top run 11 |
+| Top placed setup slack at SS | within 47 ps of 0 | +4.0 ps (hold +17.8 ps) | top run 11 |
+| Top setup slack after the clock tree, placement parasitics | at least 0 | -26.7 ps (TNS -57 ps), hold +7.3 ps | top run 11 |
+| Clock insertion delay at SS | at most 595 ps | about 610 ps mean at the top's registers (estimate) | top run 11 tree stage |
+| Clock skew over all registers at SS | at most 100 ps | about 250 ps (estimate) | top run 10 and 11 tree trials |
+| Top routed timing, IR drop, DRC, LVS | requirements section 5 | routing in progress | top run 11 |
 
-The tile's figures come from tile run 4, recorded at commit 2d05e01; the
-bench's from the RTL of commit 0bfa413, on which the tile's RTL is unchanged.
-The top's placed figure comes from top run 8, on the current RTL; its misses
-are the scan ports, which enter the chains at the top tile row far from their
-south-edge pins.
-
-Figures from runs are recorded in [runs/runs.csv](runs/runs.csv), with a short
-record of each run that decided something in runs/.
+Figures marked as estimates come from placement parasitics, before routing.
+The tile's figures come from tile run 4 (recorded at commit 2d05e01, and the
+rebuild of this session gave the same figures); the bench's from the current
+RTL. Figures from runs are recorded in [runs/runs.csv](runs/runs.csv), with a
+short record of each run that decided something in runs/.
 
 ## Tools
 
@@ -60,19 +76,30 @@ The test command, which CI runs, is
 
     make ci
 
-It takes about 25 minutes on a 15-core machine and runs the reference model's tests, `signoff run --only lock,design,bench` at
-both levels with mutants at the top, the two-multiplier bench, the tile flow
-through global placement with its early sign-off and floorplan check, and the
-top's synthesis with its early sign-off. It ends with a line
-`ci: N passed, N failed`. `make bench-mults2` and `make check-reset-xsim`
-are among its steps; `make check-scan LEVEL=tile STAGE=6_final` and
-`make check-cell-mix LEVEL=tile STAGE=6_final` run the scan and cell-mix checks
-on a built database.
+It takes about 25 minutes on a 15-core machine and runs the reference model's
+tests, `signoff run --only lock,design,bench,coverage` at both levels with
+mutants at the top, the two-multiplier bench, the four-state reset simulation,
+the tile flow through global placement with its early sign-off and floorplan
+check, and the top's synthesis with its early sign-off. It ends with a line
+`ci: N passed, N failed`.
+
+    make signoff
+
+builds both levels from their sources to GDS and runs `signoff` at each level
+and the project's own checks: scan shift (`check-scan`), hold buffer area and
+SLVT share (`check-cell-mix`), floorplan and twin pins (`tile-check-floorplan`,
+`top-check`), channels (`check-channels`), flat timing of the whole array at
+each corner (`check-flat-timing`), clock skew and insertion delay
+(`check-clock-tree`) and the reset simulation (`check-reset-xsim`). Each own
+check prints one verdict line and was seen failing on a bad input in
+tests/cases/.
 
 Stages have their own targets (`make tile-synth`, `tile-place`, `tile-cts`,
-`tile-route`, `tile-final`, `tile-abstract`, `top-synth`, `top-place`). Build
-results go to `build/`, which is best made a link to a folder under
-`/var/cache`.
+`tile-route`, `tile-final`, `tile-abstract`, `top-synth`, `top-place`,
+`top-cts`, `top-route`, `top-final`). Build results go to `build/`, which is
+best made a link to a folder under `/var/cache`. Tracked files keep the date at
+which the build folder first saw their content (`scripts/restore_dates.py`), so
+a new checkout does not redo finished stages.
 
 ## Layout of the repository
 
