@@ -26,3 +26,6 @@ top_r9,top,place,-0.139,-0.185,0.018,,,,scan entry registers placed midway to ti
 top_r9,top,cts,,,,,,,first top tree: register mean 556 ps at SS; repair stalled on scan_en into ring_clk flops; stopped
 top_r10,top,cts,-0.024,,-0.204,,,,hold repair stopped at 6135 buffers (RSZ-0060); gated branches 513-652 ps apart; skew 262 ps
 top_r11,top,place,0.004,0.000,0.018,,,,entry registers at their pins and chains by clock gate; every endpoint met at SS
+top_r11,top,cts,-0.027,-0.057,0.007,,,,gated branches balanced to 592-627 ps; tile registers 607 ps against the top's 610 ps mean; 6544 hold buffers
+top_r11,top,grt,,,,656,,,12 rounds; overflow at SRAM pin edges (M7 387 M3 111); stopped in the incremental round (GRT-0116), rerun
+top_r11,top,grt,,,,656,,,clock nets at default width; 414 congested boxes at the SRAM pin edges, 253 beside the result SRAMs

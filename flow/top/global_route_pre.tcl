@@ -25,3 +25,20 @@ if {[info commands stock_global_route] eq ""} {
     stock_global_route {*}$args
   }
 }
+
+# Parasitics for the stage's report
+# After the incremental round ends with overflow, estimate_parasitics -global_routing stops
+# with EST-0005 as if nothing were routed. Those parasitics feed only the stage's metrics,
+# so placement parasitics stand in there, with a warning.
+if {[info commands stock_estimate_parasitics] eq ""} {
+  rename estimate_parasitics stock_estimate_parasitics
+  proc estimate_parasitics {args} {
+    if {[catch {stock_estimate_parasitics {*}$args} message]} {
+      if {"-global_routing" ni $args} {
+        error $message
+      }
+      utl::warn FLW 953 "Global-route parasitics unavailable ($message); placement parasitics used."
+      stock_estimate_parasitics -placement
+    }
+  }
+}
