@@ -29,3 +29,4 @@ top_r11,top,place,0.004,0.000,0.018,,,,entry registers at their pins and chains 
 top_r11,top,cts,-0.027,-0.057,0.007,,,,gated branches balanced to 592-627 ps; tile registers 607 ps against the top's 610 ps mean; 6544 hold buffers
 top_r11,top,grt,,,,656,,,12 rounds; overflow at SRAM pin edges (M7 387 M3 111); stopped in the incremental round (GRT-0116), rerun
 top_r11,top,grt,,,,656,,,clock nets at default width; 414 congested boxes at the SRAM pin edges, 253 beside the result SRAMs
+top_r11,top,route,,,,,,,detailed route stopped on DRT-0255 at op SRAM pin edges facing each other across 10 um channels

@@ -60,3 +60,40 @@ the north strip. The nets named there are the SRAMs' data: result queue read dat
 queue's two SRAMs bring 1,024 data pins to one corner, together with the 256 result pins on
 the south edge. A next floorplan should give the result SRAMs' pin edges more room or move
 the result register and skid nearer them.
+
+Detailed route
+--------------
+
+Detailed routing stopped in its first iteration, after 7 min 48 s on 8 threads::
+
+   [ERROR DRT-0255] Maze Route cannot find path of net u_op_queue.g_bank\[1\].g_sram\[2\].u_sram.wd_in\[14\]
+     in worker of routeBox ( 87780 287280 ) ( 91770 291270 ).
+   [ERROR DRT-0255] Maze Route cannot find path of net u_op_queue.g_bank\[1\].g_sram\[1\].u_sram.rd_out\[18\]
+     in worker of routeBox ( 191520 271320 ) ( 195510 275310 ).
+
+Every failing net is a pin of an op SRAM in the north strip. There the four op SRAMs stand
+in two pairs, ``g_bank[0].g_sram[2]`` (MY, 46.32 to 79.57 um) beside ``g_bank[1].g_sram[2]``
+(R0, 89.57 to 122.82 um), and ``g_bank[0].g_sram[1]`` (MY, 148.843 to 182.093 um) beside
+``g_bank[1].g_sram[1]`` (R0, 192.093 to 225.343 um). Each pair turns its pin edges towards
+each other across a 10 um channel, so about 1,060 M4 pins share one channel with the logic
+that serves them. The next floorplan must give each SRAM's pin edge its own side, or widen
+those channels. The run stops here: the top has no routed database, GDS or full sign-off
+in this run.
+
+Flat clock tree
+---------------
+
+``make check-clock-tree`` on ``4_cts.odb`` (top parasitics from placement, the tile's
+netlist with its SPEF, SS)::
+
+   u_tile_r0_c0   1806   629.9   662.3   646.5   32.3
+   u_tile_r2_c1   1806   766.4   798.9   783.0   32.5
+   top            5208   528.4   925.0   665.6  396.6
+   CLOCK TREE FAIL: skew over its limit, insertion delay over its limit; skew 396.6 ps
+   (limit 100), insertion 925.0 ps (limit 595), neighbouring tiles 56.3 ps (goal 20)
+
+The hand-built array branch is not balanced: the tiles of column 1 arrive about 50 ps after
+those of column 0, and rows 2 and 3 (south trunk) about 60 ps after rows 0 and 1. The top's
+registers spread over 397 ps. The SRAMs came 57 to 156 ps ahead of the registers' mean.
+This first run of the check on a tree also showed a fault in it: it stopped on the tree's
+open dummy-load outputs (NULL nets), now skipped.

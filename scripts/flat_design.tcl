@@ -190,8 +190,9 @@ proc flat_top_clock_tree {} {
         incr buffers
       }
       foreach out [get_pins -quiet -of_objects $cell -filter "direction == output"] {
+        # an output left open (the tree's dummy loads) gives NULL
         set next [get_nets -quiet -of_objects $out]
-        if {[llength $next]} {
+        if {[llength $next] && $next ne "NULL"} {
           lappend nets $next
         }
       }

@@ -16,9 +16,9 @@ everything seen at the ports in [doc/interface.rst](doc/interface.rst).
 (above) is routed and its own `signoff run` gives SIGNOFF PASS, again on a
 rebuild from the committed files in this commit's history (tile run 4, figures
 in runs/signoff.csv). The top is placed with every endpoint met at SS (top run
-11) and has a clock tree; its routing, GDS and full sign-off are the open items,
-together with the top's clock skew and insertion delay, which are over their
-limits.
+11) and has a clock tree, but its detailed routing stopped on unroutable SRAM
+pins in the north strip, so it has no GDS or full sign-off yet. The open items
+stand in [signoff/pending](signoff/pending).
 
 **RTL freeze.** The RTL is frozen from commit f1d1ff5 on. Later changes need a
 reason from a report, a review or a failing test. At the freeze:
@@ -53,9 +53,10 @@ reason from a report, a review or a failing test. At the freeze:
 | Top cells at first synthesis | about 14,000 (ceiling 28,000) | 22,053 | top run 11 |
 | Top placed setup slack at SS | within 47 ps of 0 | +4.0 ps (hold +17.8 ps) | top run 11 |
 | Top setup slack after the clock tree, placement parasitics | at least 0 | -26.7 ps (TNS -57 ps), hold +7.3 ps | top run 11 |
-| Clock insertion delay at SS | at most 595 ps | about 610 ps mean at the top's registers (estimate) | top run 11 tree stage |
-| Clock skew over all registers at SS | at most 100 ps | about 250 ps (estimate) | top run 10 and 11 tree trials |
-| Top routed timing, IR drop, DRC, LVS | requirements section 5 | routing in progress | top run 11 |
+| Clock insertion delay at SS | at most 595 ps | 925.0 ps (estimate) | top run 11, `make check-clock-tree` after the tree |
+| Clock skew over all registers at SS | at most 100 ps | 396.6 ps (estimate) | top run 11, `make check-clock-tree` after the tree |
+| Top hold buffer area | under 8% | 11.03% | top run 11 after the tree, `make check-cell-mix` |
+| Top routed timing, IR drop, DRC, LVS | requirements section 5 | not routed: DRT-0255 at op SRAM pins | top run 11 |
 
 Figures marked as estimates come from placement parasitics, before routing.
 The tile's figures come from tile run 4 (recorded at commit 2d05e01, and the
