@@ -18,7 +18,8 @@ What is handed over
 -------------------
 
 All views are built by the Makefile from a clean checkout of this repository
-with the installed tools. None of them is committed.
+with the installed tools. None of them is committed. The tile's views are built
+(``make tile-abstract``); the top's GDS, LEF and Liberty wait for a routed top.
 
 ================== ================================================================
 View               Contents
@@ -29,7 +30,8 @@ Abstract (LEF)     ``mta_tile``, as used inside the top, and ``mta_top`` for the
 Pin order          Each pin of ``mta_top`` and ``mta_tile`` with its edge, layer and
                    offset
 Liberty            Timing model of ``mta_top`` at SS (0.63 V, 100 C) and FF
-                   (0.77 V, 0 C), and of ``mta_tile``
+                   (0.77 V, 0 C), and of ``mta_tile`` at SS, TT and FF, each
+                   written in a session of its own
 Netlist            Final Verilog netlist of each level
 SPEF               Parasitics of each level, from the kit's single RC set
 SDC                Constraints of each level for the func and shift modes
