@@ -30,3 +30,4 @@ top_r11,top,cts,-0.027,-0.057,0.007,,,,gated branches balanced to 592-627 ps; ti
 top_r11,top,grt,,,,656,,,12 rounds; overflow at SRAM pin edges (M7 387 M3 111); stopped in the incremental round (GRT-0116), rerun
 top_r11,top,grt,,,,656,,,clock nets at default width; 414 congested boxes at the SRAM pin edges, 253 beside the result SRAMs
 top_r11,top,route,,,,,,,detailed route stopped on DRT-0255 at op SRAM pin edges facing each other across 10 um channels
+top_r12,top,place,0.0235,0.000,0.0175,,,,north SRAMs back to back with 28 and 14 um pin channels; not routed yet

@@ -174,8 +174,7 @@ foreach row [$block getRows] {
 
 # SRAMs
 # They stand upright with their M4 pins on one edge. In the west strip the pins face east,
-# towards the row feeder; in the north strip each even and odd bank faces its twin across a
-# shared channel. West slots run south to north, north slots west to east.
+# towards the row feeder. West slots run south to north, north slots west to east.
 # Each queue entry spreads over the banks' SRAMs as row vector, column vector and op word.
 set west_slots {
   {u_result_queue.g_bank\[0\].g_sram\[0\].*}
@@ -231,18 +230,24 @@ if {[lindex $west_y 2] - [lindex $west_y 1] - $sram_h < $pair_gap} {
   utl::error FLW 923 "floorplan: the west strip is too short for four SRAMs"
 }
 
-# North strip: op pair from the array's west edge, column pair up to the keep-out, tops flush with the core.
+# North strip, west to east: two SRAMs back to back from the array's west edge, the first
+# facing the north-west corner and the second facing the third across the wide channel, then
+# the third and fourth both facing west, the fourth across a narrower channel of its own.
+# Run 11 had the pairs facing each other across 10 um channels, and the detailed router
+# found no path to some of their 1,060 pins there (DRT-0255). Tops are flush with the core.
 set north_y [expr {[$core yMax] - $sram_h}]
-set pair_channel [dbu $::env(TOP_SRAM_CHANNEL)]
+set single_channel [dbu $::env(TOP_SRAM_CHANNEL)]
 set north_x [list \
   $array_llx \
-  [expr {$array_llx + $sram_w + $pair_channel}] \
-  [expr {$keepout_llx - $halo - 2 * $sram_w - $pair_channel}] \
+  [expr {$array_llx + $sram_w + $pair_gap}] \
+  [expr {$keepout_llx - $halo - 2 * $sram_w - $single_channel}] \
   [expr {$keepout_llx - $halo - $sram_w}]]
-if {[lindex $north_x 2] < [lindex $north_x 1] + $sram_w + $pair_channel} {
+set double_channel [expr {[lindex $north_x 2] - [lindex $north_x 1] - $sram_w}]
+if {$double_channel < 2 * $single_channel - $pair_gap} {
   utl::error FLW 924 "floorplan: the north strip is too narrow for four SRAMs"
 }
-foreach pattern $north_slots x $north_x orient {MY R0 MY R0} {
+utl::info FLW 931 "floorplan: north SRAM channels [expr {$double_channel / double([$block getDbUnitsPerMicron])}] and $::env(TOP_SRAM_CHANNEL) um"
+foreach pattern $north_slots x $north_x orient {R0 MY R0 R0} {
   set inst [find_sram $srams $pattern]
   $inst setOrient $orient
   $inst setLocation $x $north_y
