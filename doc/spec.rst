@@ -608,8 +608,11 @@ on one edge in M4, and their supply stripes run in M4 along the SRAM's width.
 Turned by 90 degrees, both would lie across M4's horizontal direction. Each
 SRAM's pin edge faces the logic that uses it. In the west strip the SRAMs are
 placed MY, with their pins facing east towards the feeder band. In the north
-strip they are mirrored in pairs, so that the pins of the even and odd bank of
-one queue face a shared column of logic between them.
+strip two SRAMs stand back to back from the array's west edge, the first facing
+the north-west corner and the second facing east, and the other two face west.
+The second and third face each other across a 28 um channel and the fourth has a
+14 um channel of its own. Facing pairs across 10 um channels, as first planned,
+left the detailed router without a path to some of their 1,060 pins (top run 11).
 
 Pins
 ~~~~

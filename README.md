@@ -51,7 +51,7 @@ reason from a report, a review or a failing test. At the freeze:
 | Coverage, lines and branches | 90% | 100% and 99.3% | `signoff --only coverage` at the top |
 | Mutants caught | 26 of 30, 14 of 20 control | 29 and 16 | `signoff --only mutants` at the top |
 | Top cells at first synthesis | about 14,000 (ceiling 28,000) | 22,053 | top run 11 |
-| Top placed setup slack at SS | within 47 ps of 0 | +4.0 ps (hold +17.8 ps) | top run 11 |
+| Top placed setup slack at SS | within 47 ps of 0 | +23.5 ps (hold +17.5 ps) | top run 12 (run 11: +4.0 ps) |
 | Top setup slack after the clock tree, placement parasitics | at least 0 | -26.7 ps (TNS -57 ps), hold +7.3 ps | top run 11 |
 | Clock insertion delay at SS | at most 595 ps | 925.0 ps (estimate) | top run 11, `make check-clock-tree` after the tree |
 | Clock skew over all registers at SS | at most 100 ps | 396.6 ps (estimate) | top run 11, `make check-clock-tree` after the tree |
