@@ -31,3 +31,6 @@ top_r11,top,grt,,,,656,,,12 rounds; overflow at SRAM pin edges (M7 387 M3 111); 
 top_r11,top,grt,,,,656,,,clock nets at default width; 414 congested boxes at the SRAM pin edges, 253 beside the result SRAMs
 top_r11,top,route,,,,,,,detailed route stopped on DRT-0255 at op SRAM pin edges facing each other across 10 um channels
 top_r12,top,place,0.0235,0.000,0.0175,,,,north SRAMs back to back with 28 and 14 um pin channels; not routed yet
+top_r13,top,place,0.0221,,,,,,run 12 floorplan rebuilt from an empty build folder; same 22053 cells
+top_r13,top,cts,-0.0376,,0.0003,,,,one clock driver per tile balanced to 297-312 ps; 113 hold buffers; skew 308 ps insertion 938 ps (estimate)
+top_r13,top,grt,,,,803,,,525 of 786 overflows beside the lower result SRAM and the feeder band mouth

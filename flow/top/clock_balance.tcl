@@ -267,6 +267,73 @@ proc mean_arrivals {tile_tree} {
 # The array's clock gate hangs on the root. Whichever side is early then gets one buffer at a
 # time at the clock entry: ahead of the gate, or between the root and the rest of the tree.
 [$gate findITerm CLK] connect $root_net
+
+# Tiles
+# With one driver per tile (TOP_ARRAY_DRIVERS = tile), each tile that is early gets delay
+# buffers ahead of its driver until its clock pin is within 10 ps of the latest tile's.
+proc tile_arrivals {} {
+  estimate_parasitics -placement
+  sta::worst_slack_cmd max
+  set arrivals {}
+  foreach inst [[ord::get_db_block] getInsts] {
+    if {[regexp {^u_tile_r\d+_c\d+$} [$inst getName]]} {
+      set arrival [rise_arrival [$inst getName]/clk]
+      if {$arrival eq ""} {
+        utl::error FLW 948 "clock balance: no clock arrival at [$inst getName]/clk"
+      }
+      dict set arrivals $inst $arrival
+    }
+  }
+  return $arrivals
+}
+
+proc tile_driver {tile} {
+  set net [[$tile findITerm clk] getNet]
+  foreach iterm [$net getITerms] {
+    if {[$iterm isOutputSignal]} {
+      return [$iterm getInst]
+    }
+  }
+  utl::error FLW 949 "clock balance: no driver of [$tile getName]/clk"
+}
+
+if {$::env(TOP_ARRAY_DRIVERS) eq "tile"} {
+  set tile_delay_master [$db findMaster BUFx2_ASAP7_75t_L]
+  set ::tile_delay_count 0
+  for {set pass 0} {$pass < 4} {incr pass} {
+    set arrivals [tile_arrivals]
+    set latest [tcl::mathfunc::max {*}[dict values $arrivals]]
+    set earliest [tcl::mathfunc::min {*}[dict values $arrivals]]
+    utl::info FLW 952 [format "tile balance %d: tile clock pins from %.1f to %.1f ps, %d delay buffers" \
+      $pass $earliest $latest $::tile_delay_count]
+    set added 0
+    dict for {tile arrival} $arrivals {
+      set count [expr {int(($latest - 10 - $arrival) / 15.0)}]
+      if {$count <= 0} {
+        continue
+      }
+      set driver [tile_driver $tile]
+      lassign [$driver getLocation] x y
+      for {set k 0} {$k < min($count, 8)} {incr k} {
+        set input [[$driver findITerm A] getNet]
+        set name clktiledelay_[incr ::tile_delay_count]
+        set buffer [odb::dbInst_create $block $tile_delay_master $name]
+        set net [odb::dbNet_create $block ${name}_out]
+        $net setSigType CLOCK
+        [$buffer findITerm A] connect $input
+        [$buffer findITerm Y] connect $net
+        [$driver findITerm A] disconnect
+        [$driver findITerm A] connect $net
+        $buffer setLocation $x $y
+        $buffer setPlacementStatus PLACED
+      }
+      incr added
+    }
+    if {!$added} {
+      break
+    }
+  }
+}
 set gate_net $root_net
 set tree_net $root_net
 lassign [$gate getLocation] entry_x entry_y

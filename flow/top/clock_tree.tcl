@@ -91,12 +91,28 @@ foreach side {north south} {
   foreach column {0 1} {
     set pins [dict get $tile_pins "$side $column"]
     set x [expr {[lindex $pins 0 1] - $width / 2}]
-    set column_net [clock_buffer clkarray_${side}_c${column} $buffer_master $x $strip_y $trunk_net]
-    foreach pin $pins {
-      [lindex $pin 0] connect $column_net
+    if {$::env(TOP_ARRAY_DRIVERS) eq "column"} {
+      set column_net [clock_buffer clkarray_${side}_c${column} $buffer_master $x $strip_y $trunk_net]
+      foreach pin $pins {
+        [lindex $pin 0] connect $column_net
+      }
+      lappend branch_nets $column_net
+      continue
     }
-    lappend branch_nets $column_net
+    # One driver per tile, side by side at the column's pin, so that clock_balance.tcl can
+    # delay each tile on its own: the deeper row of each strip lies a tile height further down
+    # its column, and the east column further from the trunk.
+    set offset [expr {-$width}]
+    foreach pin $pins {
+      set inst_name [[[lindex $pin 0] getInst] getName]
+      regexp {_r(\d+)_c} $inst_name -> row
+      set tile_net [clock_buffer clkarray_${side}_r${row}_c${column} $buffer_master \
+        [expr {$x + $offset}] $strip_y $trunk_net]
+      [lindex $pin 0] connect $tile_net
+      lappend branch_nets $tile_net
+      set offset [expr {$offset + $width}]
+    }
   }
 }
 
-utl::info FLW 943 "Array clock branch: [llength $branch_nets] nets, 7 buffers, 8 tile clock pins."
+utl::info FLW 943 "Array clock branch ($::env(TOP_ARRAY_DRIVERS) drivers): [llength $branch_nets] nets, 8 tile clock pins."

@@ -48,6 +48,8 @@ export TOP_KEEPOUT = 0.15
 export TOP_SOUTH_STRIP = 30
 export TOP_CHANNEL = 4
 export TOP_SRAM_CHANNEL = 14
+# Result SRAM pair from the array's south edge (array) or from the core's (south)
+export TOP_RESULT_PAIR ?= array
 export TOP_CORE_MARGIN = 1.08
 export MIN_ROUTING_LAYER = M2
 export MAX_ROUTING_LAYER = M7
@@ -78,6 +80,9 @@ export HOLD_SLACK_MARGIN = 10
 export SETUP_SLACK_MARGIN = 0
 export SKIP_CTS_REPAIR_TIMING = 1
 export CTS_BUF_LIST = BUFx4_ASAP7_75t_L BUFx8_ASAP7_75t_L BUFx12_ASAP7_75t_L
+# Array drivers: one per tile column in each strip (column), or one per tile, each delayed
+# on its own to the latest tile's arrival (tile).
+export TOP_ARRAY_DRIVERS ?= tile
 export PRE_CTS_TCL = $(PROJECT_ROOT)/flow/top/clock_tree.tcl
 export POST_CTS_TCL = $(PROJECT_ROOT)/flow/top/clock_balance.tcl
 

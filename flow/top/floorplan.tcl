@@ -213,11 +213,16 @@ set sram_h [$sram_master getHeight]
 
 # West strip: result pair from the array's south edge up, row pair down from its north edge,
 # and the gap between the pairs at mid-height carries the clock in from the west pin.
+# With TOP_RESULT_PAIR = south the result pair starts at the core's south edge instead, so the
+# lower SRAM's pin edge lies beside the south strip, whose collector and result register use
+# its data. Run 13's global route, with the pair on the array's south edge, crowded the mouth
+# of the feeder band at the array's south-west corner with both SRAMs' 1,024 data nets.
 set west_x [expr {[$core xMin] + $halo}]
 set pair_gap [expr {2 * $halo}]
+set result_y [expr {$::env(TOP_RESULT_PAIR) eq "south" ? [$core yMin] + $halo : $array_lly}]
 set west_y [list \
-  $array_lly \
-  [expr {$array_lly + $sram_h + $pair_gap}] \
+  $result_y \
+  [expr {$result_y + $sram_h + $pair_gap}] \
   [expr {$array_ury - 2 * $sram_h - $pair_gap}] \
   [expr {$array_ury - $sram_h}]]
 foreach pattern $west_slots y $west_y {
@@ -311,7 +316,9 @@ set result_pins [concat result_valid result_ready [port_bits result_data*]]
 set scan_pins [concat scan_en [port_bits scan_in*] [port_bits scan_out*]]
 set ring_pins [concat ring_clk ring_rst_n [port_bits ring_in*] [port_bits ring_out*]]
 set result_end [dict get $column_x [expr {$tile_cols - 1}]]
-place_pins_along $result_pins south M5 [$core xMin] $result_end
+# Result pins start east of a result SRAM that stands on the south edge.
+set result_start [expr {$::env(TOP_RESULT_PAIR) eq "south" ? $west_x + $sram_w + $halo : [$core xMin]}]
+place_pins_along $result_pins south M5 $result_start $result_end
 set scan_end [expr {$result_end + ($keepout_llx - $result_end) * [llength $scan_pins] / ([llength $scan_pins] + [llength $ring_pins])}]
 place_pins_along $scan_pins south M5 $result_end $scan_end
 place_pins_along $ring_pins south M5 $scan_end [$core xMax]

@@ -1,13 +1,21 @@
-# Layout picture of a DEF through KLayout: cells, macros, blockages, pins and the upper mesh
+# Layout picture of a DEF through KLayout: cells, macros, blockages, pins and the upper mesh,
+# and with --congestion REPORT the global router's congested boxes in red
 import os
+import re
 import sys
 import klayout.db as db
 import klayout.lay as lay
 
 def_file, png_file = sys.argv[1:3]
 # KLayout looks for relative LEF paths beside the DEF.
-lef_files = [os.path.abspath(name) for name in sys.argv[3:] if name != "--mesh"]
-mesh = "--mesh" in sys.argv
+arguments = sys.argv[3:]
+congestion = None
+if "--congestion" in arguments:
+    at = arguments.index("--congestion")
+    congestion = arguments[at + 1]
+    del arguments[at:at + 2]
+lef_files = [os.path.abspath(name) for name in arguments if name != "--mesh"]
+mesh = "--mesh" in arguments
 
 options = db.LoadLayoutOptions()
 options.lefdef_config.lef_files = lef_files
@@ -22,7 +30,8 @@ top = source.top_cell()
 picture = db.Layout()
 picture.dbu = source.dbu
 canvas = picture.create_cell("picture")
-kinds = ["die", "cells", "taps", "srams", "tiles", "blockages", "pins"] + (["M8", "M9"] if mesh else [])
+kinds = ["die", "cells", "taps", "srams", "tiles", "blockages", "pins"] + (["M8", "M9"] if mesh else []) \
+    + (["congestion"] if congestion else [])
 layers = {kind: picture.layer(number, 0) for number, kind in enumerate(kinds, 1)}
 
 canvas.shapes(layers["die"]).insert(top.bbox())
@@ -45,6 +54,19 @@ for info_index in source.layer_indexes():
     if target in layers:
         canvas.shapes(layers[target]).insert(top.shapes(info_index))
 
+if congestion:
+    pattern = re.compile(r"bbox = \(([-\d.]+), ([-\d.]+)\) - \(([-\d.]+), ([-\d.]+)\)")
+    boxes = 0
+    with open(congestion) as report:
+        for line in report:
+            found = pattern.search(line)
+            if found:
+                x0, y0, x1, y1 = (round(float(value) / picture.dbu) for value in found.groups())
+                canvas.shapes(layers["congestion"]).insert(db.Box(x0, y0, x1, y1).enlarged(round(0.5 / picture.dbu), round(0.5 / picture.dbu)))
+                boxes += 1
+    if not boxes:
+        sys.exit(f"picture: no congested box in {congestion}")
+
 # frame, fill, dither pattern (0 solid, 1 hollow, 5 hatch), line width
 styles = {
     "die": (0x000000, 0xffffff, 1, 2),
@@ -56,6 +78,7 @@ styles = {
     "M8": (0x9fd8a8, 0x9fd8a8, 1, 0),
     "blockages": (0xc00000, 0xc00000, 5, 1),
     "pins": (0x0000ff, 0x0000ff, 0, 3),
+    "congestion": (0xff0000, 0xff0000, 0, 1),
 }
 view = lay.LayoutView()
 view.show_layout(picture, False)

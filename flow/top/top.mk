@@ -11,11 +11,13 @@ TOP_PICTURE_LEFS = $(addprefix $(FLOW_HOME)/platforms/asap7/lef/, asap7_tech_1x_
   asap7sc7p5t_28_L_1x_220121a.lef asap7sc7p5t_28_R_1x_220121a.lef asap7sc7p5t_28_SL_1x_220121a.lef \
   fakeram7_64x256.lef) $(TILE_LEF)
 TOP_RESULTS = $(TOP_WORK)/results/asap7/mta_top/base
+TOP_REPORTS = $(TOP_WORK)/reports/asap7/mta_top/base
 TOP_FLOW = $(MAKE) --no-print-directory -C $(FLOW_HOME) \
   DESIGN_CONFIG=$(CURDIR)/flow/top/config.mk WORK_HOME=$(TOP_WORK) \
   NUM_CORES=$(NUM_CORES) DONT_USE_CELLS='$(DONT_USE_CELLS)'
 
-.PHONY: top-synth top-floorplan top-place top-detail-place top-cts top-grt top-route top-final top-timing top-check top-early top-picture
+.PHONY: top-synth top-floorplan top-place top-detail-place top-cts top-grt top-route top-final top-timing top-check top-early top-picture \
+  top-congestion-picture
 
 # Top stages
 top-synth:
@@ -61,3 +63,10 @@ top-picture: top-detail-place
 	  DEF_SOURCE=$(TOP_RESULTS)/3_place.odb DEF_TARGET=$(TOP_WORK)/3_place.def
 	$(PYTHON_EXE) flow/top/picture.py $(TOP_WORK)/3_place.def $(TOP_WORK)/3_place.png \
 	  $(TOP_PICTURE_LEFS)
+
+# Global route's congested boxes over the layout of 5_1_grt.odb; reads what is built, builds nothing
+top-congestion-picture:
+	$(TOP_FLOW) run RUN_SCRIPT=$(CURDIR)/flow/common/write_def.tcl RUN_LOG_NAME_STEM=top_def_grt \
+	  DEF_SOURCE=$(TOP_RESULTS)/5_1_grt.odb DEF_TARGET=$(TOP_WORK)/5_1_grt.def
+	$(PYTHON_EXE) flow/top/picture.py $(TOP_WORK)/5_1_grt.def $(TOP_WORK)/5_1_grt_congestion.png \
+	  $(TOP_PICTURE_LEFS) --congestion $(TOP_REPORTS)/congestion.rpt
