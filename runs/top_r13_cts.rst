@@ -35,7 +35,7 @@ first pin is a whole tile height from the strip. ``make check-clock-tree`` on ea
 skew over all registers, ps        308.0         308.0
 insertion delay, ps                938.3         938.3
 worst neighbouring tiles, ps       56.9          43.2
-neighbouring pairs within 20 ps    6 of 10       7 of 10
+neighbouring pairs within 20 ps    0 of 10       7 of 10
 hold buffers inserted              1,176         113
 WNS at SS after repair, ps         -20.9         -37.6
 worst hold after repair, ps        -47.9         +0.3
