@@ -655,12 +655,17 @@ The tree as built
 
 The array branch is built by ``flow/top/clock_tree.tcl`` before the tree builder runs:
 the array clock gate beside the ``clk`` pin, a root buffer, one trunk buffer to each strip
-and one buffer per tile column in each strip. The tree
+and one driver per tile in each strip, at its tile column's pin. The tree
 builder then makes the tree of the top's registers and clock gates alone.
 ``flow/top/clock_balance.tcl`` afterwards delays each early gated branch to the latest,
-gives each SRAM its own buffer from a nearby net of the root tree, and hangs the array
-clock gate on the root with as many buffers ahead of it as bring the tile registers (pin
-arrival plus the tile's own tree from its slow view) to the top registers' mean.
+gives each SRAM its own buffer from a nearby net of the root tree, delays each early tile
+with BUFx2 cells ahead of its driver until its clock pin is within 10 ps of the latest
+tile's, and hangs the array clock gate on the root with as many buffers ahead of it as
+bring the tile registers (pin arrival plus the tile's own tree from its slow view) to the
+top registers' mean. Before that step the tile clock pins spread over 73 ps (top run 13,
+placement parasitics): the deeper row of each strip lies a tile height further down its
+column, the south strip's first pin is a tile height from the strip, and the east column
+lies further from the trunk. After it they spread over 15 ps.
 
 Top run 11 at SS with placement parasitics read: gated branches from 473.9 to 625.7 ps
 before and 592.1 to 627.1 ps after 62 delay buffers, the SRAMs 545.6 to 575.5 ps against a

@@ -49,7 +49,7 @@ export TOP_SOUTH_STRIP = 30
 export TOP_CHANNEL = 4
 export TOP_SRAM_CHANNEL = 14
 # Result SRAM pair from the array's south edge (array) or from the core's (south)
-export TOP_RESULT_PAIR ?= array
+export TOP_RESULT_PAIR ?= south
 export TOP_CORE_MARGIN = 1.08
 export MIN_ROUTING_LAYER = M2
 export MAX_ROUTING_LAYER = M7

@@ -262,6 +262,32 @@ if {$north_y < $array_ury + $halo} {
   utl::error FLW 925 "floorplan: the north SRAMs overlap the tile array"
 }
 
+# SRAM pins on the routing grid
+# The SRAMs' M4 pins are 36 nm stubs at the pin edge, one on every M4 pitch. Each SRAM moves
+# down by less than one M4 pitch until its pins lie on M4 tracks, and sideways by less than
+# half an M5 pitch until the first M5 track outside its pin edge lies 18 nm from it. In
+# runs 11 and 13 the detailed router found no path at pin edges whose first outer M5 track
+# lay 24, 33 and 38 nm out (DRT-0255), while the edges at 15 and 18 nm routed, the latter
+# also with their pins on M4 tracks.
+set m5_grid [$block findTrackGrid [$tech findLayer M5]]
+lassign [$m5_grid getGridPatternX 0] m5_origin m5_count m5_step
+set sram_y_phases [track_phases $sram_master y]
+foreach inst $srams {
+  lassign [$inst getLocation] x y
+  set y [on_track $sram_y_phases $y -1]
+  set mirrored [expr {[$inst getOrient] eq "MY"}]
+  set best ""
+  for {set dx [expr {-$m5_step / 2}]} {$dx < $m5_step / 2} {incr dx} {
+    set track [expr {$mirrored ? $x + $dx + $sram_w + 18 : $x + $dx - 18}]
+    if {($track - $m5_origin) % $m5_step == 0 && ($best eq "" || abs($dx) < abs($best))} {
+      set best $dx
+    }
+  }
+  $inst setPlacementStatus PLACED
+  $inst setLocation [expr {$x + $best}] $y
+  $inst setPlacementStatus FIRM
+}
+
 # Pins
 # West edge, south to north: row data beside the row SRAMs (group 0 northmost, like tile row 0),
 # clk and rst_n at the array's mid-height, then column data towards the north strip, and op and
