@@ -14,25 +14,24 @@ All four failing boxes lie at the pin edge of ``g_bank[1].g_sram[1]`` (R0, x = 1
 and global route had no congested box there. The SRAM's signal pins are M4 stubs 36 nm deep
 at the macro edge, one on every 48 nm M4 pitch, and the macro blocks M1 to M4 over its whole
 area; the router logs every SRAM pin as off its grid (``DRT-0418``). Placed at y = 270.45 um,
-the north SRAMs' pins lay 18 nm off the M4 tracks. Across the runs the pin edges compare as
-follows, by the distance from the edge to the first M5 track outside it:
+the north SRAMs' pins lay 18 nm off the M4 tracks. By the distance from the pin edge to the
+first M5 track outside it:
 
 ============================== ===== ============ =========================================
 SRAM pin edge                  run   first M5 out result
 ============================== ===== ============ =========================================
 op g_bank[1].g_sram[2], R0     11    38 nm        DRT-0255
 op g_bank[1].g_sram[1], R0     11,13 33 nm        DRT-0255
+op g_bank[1].g_sram[1], R0     13*   21 nm        routed
 op g_bank[1].g_sram[2], MY     13*   24 nm        DRT-0255
-op g_bank[0].g_sram[1], R0     13*   15 nm        routed
-west strip, four SRAMs, MY     13*   18 nm        routed (two with pins on M4 tracks)
 ============================== ===== ============ =========================================
 
-The rows marked 13* come from a trial: run 13's global-route database with
-``g_bank[1].g_sram[1]`` moved 12 nm west, so that its first outer M5 track lay 21 nm out (a
-hand edit of a copy, not a flow step). Its pins then routed, and detailed routing went past
-half of its first iteration before it stopped at ``g_bank[1].g_sram[2]`` (24 nm) with the
-same error. The floorplan now moves each SRAM by less than one pitch so that its pins lie on
-M4 tracks and its first outer M5 track lies 18 nm out, the case that routed.
+Run 13* is a trial: run 13's global-route database with ``g_bank[1].g_sram[1]`` moved 12 nm
+west (a hand edit of a copy, not a flow step). Its pins then routed, and detailed routing
+went past half of its first iteration before it stopped at ``g_bank[1].g_sram[2]`` with the
+same error. Which of the other pin edges the router had reached by then, the log does not
+say. The floorplan now moves each SRAM by less than one pitch so that its pins lie on M4
+tracks and its first outer M5 track lies 18 nm out, nearer than the 21 nm that routed.
 
 Run 15
 ------

@@ -267,8 +267,7 @@ if {$north_y < $array_ury + $halo} {
 # down by less than one M4 pitch until its pins lie on M4 tracks, and sideways by less than
 # half an M5 pitch until the first M5 track outside its pin edge lies 18 nm from it. In
 # runs 11 and 13 the detailed router found no path at pin edges whose first outer M5 track
-# lay 24, 33 and 38 nm out (DRT-0255), while the edges at 15 and 18 nm routed, the latter
-# also with their pins on M4 tracks.
+# lay 24, 33 and 38 nm out (DRT-0255); moved to 21 nm, one of them routed.
 set m5_grid [$block findTrackGrid [$tech findLayer M5]]
 lassign [$m5_grid getGridPatternX 0] m5_origin m5_count m5_step
 set sram_y_phases [track_phases $sram_master y]
