@@ -598,6 +598,7 @@ A sketch, not to scale (x and y in um)::
     y=30  | result   +-------------------+--------------------+
           | SRAMs    | collector, result register, ring, pins |
     y=0   +----------+----------------------------------------+
+               (the lower result SRAM stands on the south edge, beside the south strip)
           x=0        x=46                                     x=250
 
 SRAM placement
@@ -613,6 +614,20 @@ the north-west corner and the second facing east, and the other two face west.
 The second and third face each other across a 28 um channel and the fourth has a
 14 um channel of its own. Facing pairs across 10 um channels, as first planned,
 left the detailed router without a path to some of their 1,060 pins (top run 11).
+
+The two result SRAMs stand at the south end of the west strip on the core's
+south edge, so the lower one's pin edge lies beside the south strip, whose
+collector and result register use its data, and the result pins start east of
+it. Standing on the array's south edge instead, both SRAMs' 1,024 data nets ran
+down the 12 um band beside the array to the south strip, and global route left
+803 overflows, 525 of them at that corner (top run 13; 146 in all with the pair
+on the south edge, top run 15).
+
+Each SRAM's signal pins are M4 stubs 36 nm deep at its pin edge, one on every
+M4 pitch. The floorplan moves each SRAM by less than one pitch so that its pins
+lie on M4 tracks and the first M5 track outside its pin edge lies 18 nm out.
+Pin edges whose first outer M5 track lay 24, 33 or 38 nm out stopped the
+detailed router (DRT-0255, top runs 11 and 13).
 
 Pins
 ~~~~

@@ -34,3 +34,8 @@ top_r12,top,place,0.0235,0.000,0.0175,,,,north SRAMs back to back with 28 and 14
 top_r13,top,place,0.0221,,,,,,run 12 floorplan rebuilt from an empty build folder; same 22053 cells
 top_r13,top,cts,-0.0376,,0.0003,,,,one clock driver per tile balanced to 297-312 ps; 113 hold buffers; skew 308 ps insertion 938 ps (estimate)
 top_r13,top,grt,,,,803,,,525 of 786 overflows beside the lower result SRAM and the feeder band mouth
+top_r13,top,route,,,,,,,DRT-0255 at the pin edge of op g_bank[1].g_sram[1] (first outer M5 track 33 nm out); same SRAM moved to 21 nm routed in a trial copy
+top_r15,top,cts,-0.0234,-0.0234,0.0084,,,,result pair on the south edge; SRAM pins on the M4 grid; 4734 hold buffers
+top_r15,top,grt,,,,146,,,587487 um of wire; south-west corner clear
+top_r16,top,cts,0.000,0.000,0.0011,,,,committed floorplan; every endpoint met at SS after the tree; 5236 hold buffers
+top_r16,top,grt,,,,120,,,583978 um of wire
