@@ -73,6 +73,12 @@ ports = ["scan_in*", "scan_out*"]
 stage = "layout"
 reason = "the top's own chains 8 to 10 are stitched to their ports after global placement"
 
+# The op word's upper half is ignored (the interface's op encoding gives bits 63 to 32 no use).
+[[allow]]
+what = "unread_input"
+names = ["issue_op[32]", "issue_op[33]", "issue_op[34]", "issue_op[35]", "issue_op[36]", "issue_op[37]", "issue_op[38]", "issue_op[39]", "issue_op[40]", "issue_op[41]", "issue_op[42]", "issue_op[43]", "issue_op[44]", "issue_op[45]", "issue_op[46]", "issue_op[47]", "issue_op[48]", "issue_op[49]", "issue_op[50]", "issue_op[51]", "issue_op[52]", "issue_op[53]", "issue_op[54]", "issue_op[55]", "issue_op[56]", "issue_op[57]", "issue_op[58]", "issue_op[59]", "issue_op[60]", "issue_op[61]", "issue_op[62]", "issue_op[63]"]
+reason = "bits 63 to 32 of the op word are ignored by the op encoding"
+
 # Resets, each taken in by its own reset synchronizer
 [[crossing]]
 scheme = "reset"
@@ -87,7 +93,7 @@ reason = "ring reset pin, asserted asynchronously and released through the ring 
 # Request and acknowledge between the ring endpoint and the core registers
 [[crossing]]
 scheme = "synchroniser"
-from = ["core_port_gate", "u_core_regs.access_ack", "u_core_regs.power_seen"]
+from = ["control_rst_n", "u_core_regs.access_ack", "u_core_regs.u_power_sync.q"]
 reason = "core reset state and the core's acknowledges, each a level held until the ring side answers"
 
 [[crossing]]
