@@ -86,8 +86,10 @@ their fixes are part of :doc:`interface`. The fixes are written into
        own branch inside the skew window. Write paths keep about 600 ps of
        setup slack.
      - Top run 11: SRAM clock arrivals 545.6 to 575.5 ps against a target of
-       566.3 ps at the tree stage; hold buffer area by ``make check-cell-mix``
-       and SRAM arrivals by ``make check-clock-tree`` on the routed top.
+       566.3 ps at the tree stage. Top run 15, routed: hold buffers 8.29% of
+       the top's cell area (``make check-cell-mix``, over the 8% allowance);
+       SRAM clock pins 117 to 224 ps ahead of the registers' mean
+       (``make check-clock-tree``), further ahead than the 40 ps planned.
    * - R7
      - The cell gave slice writes priority over an accumulate in the same
        stage-2 cycle. Each stage holds one op, so the two cannot meet, and the
@@ -123,8 +125,10 @@ their fixes are part of :doc:`interface`. The fixes are written into
        down each tile column over M7 from the north and south strips. Each
        tile input carries a delay cell inside the tile, set by the tile's
        minimum input delay.
-     - ``make check-flat-timing CORNER=fast`` on top run 11 and tile run 4,
-       with the tile-to-tile paths reported apart.
+     - ``make check-flat-timing`` on top run 15 (routed) and tile run 4,
+       with the tile-to-tile paths reported apart: at SS tile-to-tile hold
+       -133.4 ps, since the array's routed trunk clocks two tiles about
+       340 ps late; the planned balance is not met yet.
    * - R11
      - One ICGx1 on a 32-bit accumulator group (about 19 fF) gives about 143 ps
        of clock slew at TT against the 60 ps limit, and the kit bars resizing
@@ -149,7 +153,8 @@ their fixes are part of :doc:`interface`. The fixes are written into
        tile and 2.5% to the top, and the top is fed at the cluster grid's
        points on M9.
      - Sign-off ir at the tile (tile run 4, 0.124%) and at the top (top run
-       11).
+       15: VDD 3.24% against 2.5%, and one clock driver whose VSS rail is off
+       the grid).
    * - S1
      - With R3's fix, a core reset dropped ``issue_ready`` and ``result_valid``
        asynchronously, between ``clk`` edges, into an issuer still running on

@@ -39,3 +39,5 @@ top_r15,top,cts,-0.0234,-0.0234,0.0084,,,,result pair on the south edge; SRAM pi
 top_r15,top,grt,,,,146,,,587487 um of wire; south-west corner clear
 top_r16,top,cts,0.000,0.000,0.0011,,,,committed floorplan; every endpoint met at SS after the tree; 5236 hold buffers
 top_r16,top,grt,,,,120,,,583978 um of wire
+top_r15,top,route,,,,,0,,detailed route clean in 72 min on 8 threads; GDS written
+top_r15,top,signoff,-0.301,,-0.307,,,,signoff: slack electrical clocks ir fail (north array trunk about 400 ps of wire); skew 642 ps insertion 1102 ps (routed)

@@ -14,18 +14,20 @@ everything seen at the ports in [doc/interface.rst](doc/interface.rst).
 
 **Status: not signed off.** Both levels are built at full size. The tile
 (above) is routed and its own `signoff run` gives SIGNOFF PASS, again on a
-rebuild from the committed files in this commit's history (tile run 4, figures
-in runs/signoff.csv). The top is placed with every endpoint met at SS (top run
-11) and has a clock tree, but its detailed routing stopped on unroutable SRAM
-pins in the north strip, so it has no GDS or full sign-off yet. The open items
-stand in [signoff/pending](signoff/pending).
+rebuild from the committed files (tile run 4, figures in runs/signoff.csv).
+The top is routed to GDS (top run 15, detailed route clean) and its full
+`signoff run` fails on slack, electrical, clocks and IR drop: the array's clock
+trunk in the north strip routed with about 400 ps of wire, which the flow's
+estimates did not show, so two tiles are clocked about 340 ps late. Run 16, the
+committed flow alone, is routing. The open items stand in
+[signoff/pending](signoff/pending).
 
 **RTL freeze.** The RTL is frozen from commit f1d1ff5 on. Later changes need a
 reason from a report, a review or a failing test. At the freeze:
 
 | Item | Value | Source |
 |---|---|---|
-| Tile synthesized standard-cell area | 2,778.7 um2 (21,542 cells) | tile run 3 synthesis, rebuilt identically this session |
+| Tile synthesized standard-cell area | 2,778.7 um2 (21,542 cells) | tile run 3 synthesis, rebuilt identically from the committed files |
 | Top synthesized standard-cell area | 2,910.3 um2 (22,053 cells in the synthesis report, SRAMs counted as cells) | top run 11 synthesis |
 | SRAM area | 12,449 um2 (8 x fakeram7_64x256, 33.25 x 46.8 um each) | the kit's LEF |
 | Tile outline | 108.000 x 54.000 um | tile run 4 |
@@ -51,17 +53,29 @@ reason from a report, a review or a failing test. At the freeze:
 | Coverage, lines and branches | 90% | 100% and 99.3% | `signoff --only coverage` at the top |
 | Mutants caught | 26 of 30, 14 of 20 control | 29 and 16 | `signoff --only mutants` at the top |
 | Top cells at first synthesis | about 14,000 (ceiling 28,000) | 22,053 | top run 11 |
-| Top placed setup slack at SS | within 47 ps of 0 | +23.5 ps (hold +17.5 ps) | top run 12 (run 11: +4.0 ps) |
-| Top setup slack after the clock tree, placement parasitics | at least 0 | -26.7 ps (TNS -57 ps), hold +7.3 ps | top run 11 |
-| Clock insertion delay at SS | at most 595 ps | 925.0 ps (estimate) | top run 11, `make check-clock-tree` after the tree |
-| Clock skew over all registers at SS | at most 100 ps | 396.6 ps (estimate) | top run 11, `make check-clock-tree` after the tree |
-| Top hold buffer area | under 8% | 11.03% | top run 11 after the tree, `make check-cell-mix` |
-| Top routed timing, IR drop, DRC, LVS | requirements section 5 | not routed: DRT-0255 at op SRAM pins | top run 11 |
+| Top placed setup slack at SS | within 47 ps of 0 | no violation | top run 16 (run 12: +23.5 ps) |
+| Top setup slack after the clock tree, placement parasitics | at least 0 | 0 (no violation), hold +1.1 ps | top run 16 |
+| Top global-route overflow | none left for detailed route | 120 | top run 16 (run 13: 803) |
+| Top detailed route | clean | 0 violations | top run 15 |
+| Top setup slack at SS, routed and extracted | at least 0 | -301 ps (420 endpoints) | top run 15, `signoff` |
+| Top hold slack, routed and extracted | at least 0 | -271 ps at SS, -307 ps at FF | top run 15, `signoff` |
+| Whole-array flat timing at SS, both levels' SPEF | at least 0 | setup -301.1 ps, hold -276.1 ps; tile to tile setup +51.7 ps, hold -133.4 ps | top run 15, `make check-flat-timing` |
+| Clock insertion delay at SS | at most 595 ps | 1102.2 ps | top run 15, `make check-clock-tree`, routed |
+| Clock skew over all registers at SS | at most 100 ps | 642.2 ps | top run 15, `make check-clock-tree`, routed |
+| Skew between neighbouring tiles | goal 20 ps | 366.8 ps | top run 15, `make check-clock-tree`, routed |
+| Top hold buffer area | under 8% | 8.29% | top run 15, `make check-cell-mix` |
+| Top SLVT share | at most 25% | 0.05% | top run 15, `make check-cell-mix` |
+| Top static IR drop (share of 3%) | 2.5% | VDD 3.24%; VSS 808 mV at one clock driver off the grid | top run 15, `signoff` |
+| Top slew and capacitance | Liberty and 320 ps | 344 pins over the slew limit, 3 over capacitance | top run 15, `signoff` |
+| Top LVS, routing, equivalence, gate simulation | clean | pass | top run 15, `signoff` |
+| Top scan chains | shift through every chain | 11 chains, 19,758 flops | top run 15, `make check-scan` |
+| Top channels | 4 to 10 um, empty | 4.032 um, empty, utilization 52.5% | top run 15, `make check-channels` |
 
 Figures marked as estimates come from placement parasitics, before routing.
-The tile's figures come from tile run 4 (recorded at commit 2d05e01, and the
-rebuild of this session gave the same figures); the bench's from the current
-RTL. Figures from runs are recorded in [runs/runs.csv](runs/runs.csv), with a
+Top timing and power figures on paths and cells that touch the SRAMs rest on
+the SRAM's typical-only timing view and are estimates. The tile's figures come
+from tile run 4 (recorded at commit 2d05e01; rebuilds from the committed files
+gave the same figures); the bench's from the current RTL. Figures from runs are recorded in [runs/runs.csv](runs/runs.csv), with a
 short record of each run that decided something in runs/.
 
 ## Tools
