@@ -21,7 +21,8 @@ Sign-off
 
 The full run (``build/signoff/mta_top``) passed lock, placement, size, grid, design,
 macros, equiv, bench, rtl, parasitics, coverage, corners, gatesim, power, routing,
-exceptions, constrained, sdc, mutants and lvs. It failed:
+exceptions, constrained, sdc, mutants, lvs, levels and goals (22 passed) in 40 minutes, the
+deck taking 39 of them. It failed:
 
 * ``structure``: 32 unread inputs, ``issue_op[63:32]``, which the op encoding ignores; and
   ``crossings``: two entries named registers by their RTL names (``core_port_gate``,
@@ -38,6 +39,10 @@ exceptions, constrained, sdc, mutants and lvs. It failed:
   -307 ps (1,296 endpoints).
 * ``clocks``: port skew 142 ps at SS (limit 47 ps); clock slew 350 ps at TT (limit 60 ps)
   at ``u_ring_endpoint.power_ctrl[3]``, 95 pins over.
+* ``drc``: 920 markers of ``M7.W.2`` (M7 at most 640 nm wide across its direction) in the
+  173 of 864 windows that the deck ran, spread over the whole die: the supply grid's M7
+  landings between its M6 and M9 straps are 1.54 um wide. 97,510 further markers lie in 17
+  rules that stock blocks break too, which sign-off does not judge.
 * ``ir``: VSS 808 mV at ``clkarray_north_r0_c1`` and VDD 3.24% (limit 2.5%) at
   ``u_tile_r1_c0``.
 
@@ -53,9 +58,13 @@ The trunk from the west end of the north strip to the drivers of column 1 (about
 took about 400 ps of wire as routed. The flow balanced the tiles on placement estimates with
 M5's resistance, and its global-route parasitics were not available (``EST-0005``, placement
 parasitics used instead), so neither the tree stage nor global route saw it. The same gap
-leaves the long data nets over the slew limit. The VSS drop at ``clkarray_north_r0_c1``
-names a driver that the tree script placed at the north strip's lower edge; its rail does
-not reach the grid there.
+leaves the long data nets over the slew limit.
+
+The VSS drop is a grid fault, not a load: in ``ir/VSS.voltage.csv`` all 510 VSS pins of the
+row at y = 261.36 um, from x = 39.7 to 266.3 um across the band between the array and the
+north SRAMs, read 51 to 808 mV, so that row's VSS rail is not joined to the straps (the
+north strip's M5 straps begin at y = 261.6 and 261.9 um). A further 2,791 VSS pins in the
+band beside the west op SRAMs (x 38 to 44 um, y 154 to 223 um) read 50 to 58 mV.
 
 Own checks on run 15
 --------------------
@@ -81,8 +90,23 @@ Own checks on run 15
    CLOCK TREE FAIL: skew 642.2 ps (limit 100), insertion 1102.2 ps (limit 595),
    neighbouring tiles 366.8 ps (goal 20)
 
+   make check-flat-timing CORNER=slow
+   FLAT TIMING FAIL: setup WNS -301.1 ps TNS -19686.5 ps, hold WNS -276.1 ps TNS -47367.7 ps,
+   tile to tile setup 51.7 ps hold -133.4 ps (routed 6_final.spef, propagated clocks, slow)
+
+   make check-flat-timing CORNER=fast
+   FLAT TIMING FAIL: setup WNS -25.0 ps TNS -35.7 ps, hold WNS -310.8 ps TNS -107794.3 ps,
+   tile to tile setup 341.1 ps hold -218.0 ps (routed 6_final.spef, propagated clocks, fast)
+
+   scripts/check_top_floorplan.tcl on 3_place.odb: 984 checks, 0 failures
+
+``scripts/check_top_floorplan.tcl`` run on the routed ``6_final.odb`` stopped with a Tcl
+error (``invalid command name "..._p_std__optionalT_odb__Rect_t"``): a routed net's wire
+box comes back as an optional that the script cannot read. ``make top-check`` gives it the
+placed database only, where it passed; on a routed database it cannot run yet.
+
 Next for the top: buffer the array trunks every 50 um or so and keep the clock nets on M5 to
 M7; balance the tiles on parasitics from global route, which means curing ``EST-0005`` in
-``flow/top/global_route_pre.tcl``; move the tree's drivers onto rows that the grid reaches;
-stitch the top's chains so that no hop crosses the die; then repair at global route and an
-ECO stage on the routed database for what is left.
+``flow/top/global_route_pre.tcl``; join the north band's rail rows to the grid and strengthen the band beside the west SRAMs;
+stitch the top's chains so that no hop crosses the die; narrow the grid's M7 landings;
+then repair at global route and an ECO stage on the routed database for what is left.

@@ -16,7 +16,8 @@ everything seen at the ports in [doc/interface.rst](doc/interface.rst).
 (above) is routed and its own `signoff run` gives SIGNOFF PASS, again on a
 rebuild from the committed files (tile run 4, figures in runs/signoff.csv).
 The top is routed to GDS (top run 15, detailed route clean) and its full
-`signoff run` fails on slack, electrical, clocks and IR drop: the array's clock
+`signoff run` fails on slack, electrical, clocks, IR drop and DRC (the supply
+grid's M7 landings are too wide): the array's clock
 trunk in the north strip routed with about 400 ps of wire, which the flow's
 estimates did not show, so two tiles are clocked about 340 ps late. Run 16, the
 committed flow alone, is routing. The open items stand in
@@ -67,6 +68,7 @@ reason from a report, a review or a failing test. At the freeze:
 | Top SLVT share | at most 25% | 0.05% | top run 15, `make check-cell-mix` |
 | Top static IR drop (share of 3%) | 2.5% | VDD 3.24%; VSS 808 mV at one clock driver off the grid | top run 15, `signoff` |
 | Top slew and capacitance | Liberty and 320 ps | 344 pins over the slew limit, 3 over capacitance | top run 15, `signoff` |
+| Top DRC | clean | 920 markers of M7.W.2 (supply grid's M7 landings) | top run 15, `signoff` |
 | Top LVS, routing, equivalence, gate simulation | clean | pass | top run 15, `signoff` |
 | Top scan chains | shift through every chain | 11 chains, 19,758 flops | top run 15, `make check-scan` |
 | Top channels | 4 to 10 um, empty | 4.032 um, empty, utilization 52.5% | top run 15, `make check-channels` |
