@@ -41,3 +41,4 @@ top_r16,top,cts,0.000,0.000,0.0011,,,,committed floorplan; every endpoint met at
 top_r16,top,grt,,,,120,,,583978 um of wire
 top_r15,top,route,,,,,0,,detailed route clean in 72 min on 8 threads; GDS written
 top_r15,top,signoff,-0.301,,-0.307,,,,signoff: slack electrical clocks ir fail (north array trunk about 400 ps of wire); skew 642 ps insertion 1102 ps (routed)
+top_r16,top,route,,,,,1124,,stopped in the third detailed-route iteration; no DRT-0255; 1124 violations after the second (run 15: 1222)

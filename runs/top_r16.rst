@@ -29,3 +29,8 @@ Clock tree (SS, placement parasitics)::
 Every endpoint met setup at SS after the tree, the first top run to do so.
 
 Global route, 12 rounds: 120 overflows (M7 65, M4 19), 583,978 um of wire.
+
+Detailed route (``do-5_2_route`` and the finishing stages, 6 threads, beside run 15's
+sign-off): no ``DRT-0255``; 10,090 violations after the first iteration and 1,124 after
+the second (run 15: 10,863 and 1,222). The run was stopped in its third iteration, so run 16
+has no routed database, GDS or sign-off yet; run 15 stands as the top's routed result.

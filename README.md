@@ -20,7 +20,8 @@ The top is routed to GDS (top run 15, detailed route clean) and its full
 grid's M7 landings are too wide): the array's clock
 trunk in the north strip routed with about 400 ps of wire, which the flow's
 estimates did not show, so two tiles are clocked about 340 ps late. Run 16, the
-committed flow alone, is routing. The open items stand in
+committed flow with no hand step, got past the point where earlier runs stopped
+in detailed routing but has not finished. The open items stand in
 [signoff/pending](signoff/pending).
 
 **RTL freeze.** The RTL is frozen from commit f1d1ff5 on. Later changes need a
