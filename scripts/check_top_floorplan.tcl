@@ -35,6 +35,24 @@ proc um {value} {
   format %.3f [expr {$value / double($dbu)}]
 }
 
+# Wire segments of a routed net, as {layer xMin yMin xMax yMax}
+proc wire_segments {wire} {
+  set segments {}
+  set paths [odb::dbWirePathItr]
+  set path [odb::dbWirePath]
+  set path_shape [odb::dbWirePathShape]
+  $paths begin $wire
+  while {[$paths getNextPath $path]} {
+    while {[$paths getNextShape $path_shape]} {
+      set shape [$path_shape cget -shape]
+      if {![$shape isVia]} {
+        lappend segments [list [$shape getTechLayer] [$shape xMin] [$shape yMin] [$shape xMax] [$shape yMax]]
+      }
+    }
+  }
+  return $segments
+}
+
 proc overlaps {box x0 y0 x1 y1} {
   expr {[$box xMin] < $x1 && $x0 < [$box xMax] && [$box yMin] < $y1 && $y0 < [$box yMax]}
 }
@@ -218,8 +236,15 @@ foreach net [$block getNets] {
     }
   }
   set wire [$net getWire]
-  if {$wire ne "NULL" && [overlaps [$wire getBBox] $x0 $y0 $x1 $y1]} {
-    fail "[$net getName] is routed through the keep-out"
+  if {$wire eq "NULL"} {
+    continue
+  }
+  foreach segment [wire_segments $wire] {
+    lassign $segment layer xmin ymin xmax ymax
+    if {$xmin < $x1 && $x0 < $xmax && $ymin < $y1 && $y0 < $ymax} {
+      fail "[$net getName] is routed through the keep-out"
+      break
+    }
   }
 }
 set blocked {}
@@ -294,9 +319,10 @@ foreach net [$block getNets] {
   if {$wire eq "NULL"} {
     continue
   }
-  foreach shape [$wire getShapes] {
-    if {![$shape isVia] && [[$shape getTechLayer] getRoutingLevel] > 7} {
-      fail "signal net [$net getName] is routed on [[$shape getTechLayer] getName]"
+  foreach segment [wire_segments $wire] {
+    set layer [lindex $segment 0]
+    if {[$layer getRoutingLevel] > 7} {
+      fail "signal net [$net getName] is routed on [$layer getName]"
       break
     }
   }
