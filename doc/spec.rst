@@ -655,12 +655,20 @@ Clocking
 the south edge. This is off the die's centre because the south strip lifts the
 array and the keep-out caps it.
 
-Channels hold no cells, and M7 is the top's only layer over a tile. M7 is
-vertical, so each tile clock pin (middle of the tile's north edge) is driven
-down its tile column over M7 with a double-width, double-spacing rule. Tile
-rows 0 and 1 are driven from buffers in the north strip and rows 2 and 3 from
-the south strip, and the delays are matched at those buffers. The top's
-flops hang on branches balanced to the arrival at the tile registers.
+Each tile's clock pin lies in the middle of its north edge, at the foot of the
+channel above it (for row 0, the band between the array and the north strip's
+first row). Channels hold no cells but are open on every routing layer, so each
+tile has its own driver at the west end of that channel, on the west strip's
+rows beside the array, and its net runs east along the channel. The drivers are
+fed straight from the root buffer beside the array clock gate, and the early
+ones are delayed to match the latest. The top's flops hang on branches balanced
+to the arrival at the tile registers.
+
+The plan had the pins driven down each tile column over M7 from buffers in the
+north and south strips. Routed that way (top run 15), the nets to rows 1 to 3
+never took M7 over a tile: the global router sent them round through the
+channel between the tile columns on M2 to M4, with 215 to 310 ps of slew at the
+pins, and the north strip's trunk went round the die for about 400 ps.
 
 The array idle clock gate sits at the root of the tiles' branches, so it adds
 the same delay to all tiles.
@@ -669,28 +677,25 @@ The tree as built
 ~~~~~~~~~~~~~~~~~
 
 The array branch is built by ``flow/top/clock_tree.tcl`` before the tree builder runs:
-the array clock gate beside the ``clk`` pin, a root buffer, one trunk buffer to each strip
-and one driver per tile in each strip, at its tile column's pin. The tree
-builder then makes the tree of the top's registers and clock gates alone.
-``flow/top/clock_balance.tcl`` afterwards delays each early gated branch to the latest,
-gives each SRAM its own buffer from a nearby net of the root tree, delays each early tile
-with BUFx2 cells ahead of its driver until its clock pin is within 10 ps of the latest
-tile's, and hangs the array clock gate on the root with as many buffers ahead of it as
-bring the tile registers (pin arrival plus the tile's own tree from its slow view) to the
-top registers' mean. Before that step the tile clock pins spread over 73 ps (top run 13,
-placement parasitics): the deeper row of each strip lies a tile height further down its
-column, the south strip's first pin is a tile height from the strip, and the east column
-lies further from the trunk. After it they spread over 15 ps.
+the array clock gate beside the ``clk`` pin, a root buffer, and one driver per tile at the
+west end of its channel. The tree builder then makes the tree of the top's registers and
+clock gates alone. ``flow/top/clock_balance.tcl`` afterwards delays each early gated branch
+to the latest, gives each SRAM its own buffer from a nearby net of the root tree, delays
+each early tile with BUFx2 cells ahead of its driver until its clock pin is within 10 to
+25 ps of the latest tile's, and hangs the array clock gate on the root with as many buffers
+ahead of it as bring the tile registers (pin arrival plus the tile's own tree from its slow
+view) to the top registers' mean. The east column's nets are 112 um longer than the west
+column's, so before that step the tile clock pins spread over about 100 ps (top run 17,
+placement parasitics), and after it over 24 ps.
 
-Top run 11 at SS with placement parasitics read: gated branches from 473.9 to 625.7 ps
-before and 592.1 to 627.1 ps after 62 delay buffers, the SRAMs 545.6 to 575.5 ps against a
-target of 566.3 ps, and the tiles' registers at 607.0 ps against the top's mean of
-610.1 ps after five buffers ahead of the array's gate. The branch routes at default width, not on the double-width rule planned above: with
-overflow left at the SRAM pin edges, the global router drops such a rule one net at a time
-and starts its rounds again, so the flow clears every clock net's rule before global
-routing. This misses the budget below: the
-top's mean alone is past the 595 ps insertion limit, and the registers inside the large
-branches spread by up to 180 ps, which hold repair then pays for with about 6,500 buffers.
+Top run 17 at SS with placement parasitics: gated branches from 466.3 to 639.2 ps before
+and 608.8 to 645.0 ps after 120 delay buffers, the SRAMs 532.7 to 650.4 ps against a
+target of 586.1 ps, and the tiles' registers at 620.9 ps against the top's mean of
+630.1 ps after seven buffers ahead of the array's gate; hold repair then added 4,611
+buffers. The clock nets route at default width: with overflow left at the SRAM pin edges,
+the global router drops a non-default rule one net at a time and starts its rounds again,
+so the flow clears every clock net's rule before global routing. This misses the budget
+below, since the top's mean alone is past the 595 ps insertion limit.
 
 Insertion and skew
 ~~~~~~~~~~~~~~~~~~
@@ -789,6 +794,13 @@ Top         Rails and M5/M6 straps in the strips. M7 carries vias only. An M8/M9
 
 The top is fed at the cluster grid's points on M9, not over each strap.
 
+Each stack from an M6 bar to an M9 strap has four cut columns, which keeps its
+M7 landing 630 nm wide, under the deck's 640 nm limit for M7 (a landing as wide
+as the 1.6 um strap broke it at every crossing in top run 15). Rows stop 2.4 um
+from a macro in y, past the 2.1 um that the grid keeps clear around each tile,
+so that the first row above the array has a rail that the strip's M5 straps
+reach.
+
 IR drop
 ~~~~~~~
 
@@ -842,6 +854,11 @@ which splits that wire into two cycles, so the port keeps its budget of half a
 period. The entry register shifts in both modes and adds one flop to its chain.
 The top's own chains start and end at the flops nearest their pins for the
 same reason.
+The top's chains take the flops of one clock gate together, in slices 30 um
+deep from north to south, so that a chain walks each strip along its length and
+crosses the die between strips only where it must. Grouped by gate alone, top
+run 15's chains hopped from the south strip to the north one, and such a hop was
+its worst setup path at SS.
 Chains stay within one clock domain and do not end on the first stage of a
 synchronizer. SDFHx1 has only a QN output, so a chain inverts once per flop. In
 shift both clocks run at 100 MHz. The chains are stitched by the flow, so the

@@ -241,23 +241,43 @@ dict for {clock ports} $chains {
     set band [lrange $placed [expr {$k * $per_chain}] [expr {($k + 1) * $per_chain - 1}]]
 
     # Flops behind one clock gate share a branch of the tree, so at the top a chain takes them
-    # together: a hop between two branches can need a few hundred ps of hold repair.
+    # together: a hop between two branches can need a few hundred ps of hold repair. A gate's
+    # flops can lie in both strips, so a group is a gate's flops within one slice of the band
+    # SCAN_GROUP_SPAN um deep (across), and the chain takes the slices in order and the groups
+    # of a slice in a serpentine along it. Grouped by gate alone, the chain hopped from the
+    # south strip to the north one (run 15: the worst setup path at SS, -301 ps).
     if {[info exists ::env(SCAN_GROUP_BY_GATE)] && $::env(SCAN_GROUP_BY_GATE)} {
+      set span [expr {[info exists ::env(SCAN_GROUP_SPAN)] ? $::env(SCAN_GROUP_SPAN) : 1e6}]
+      set span [expr {$span * $dbu}]
+      # Slices run across the band (along the ports' edge), or in y (SCAN_GROUP_AXIS = y).
+      set slice_index [expr {$across + 1}]
+      if {[info exists ::env(SCAN_GROUP_AXIS)] && $::env(SCAN_GROUP_AXIS) eq "y"} {
+        set slice_index 2
+      }
       set groups [dict create]
       foreach entry $band {
-        dict lappend groups [clock_gate [[lindex $entry 0] findITerm CLK]] $entry
+        set slice [expr {int(floor([lindex $entry $slice_index] / $span))}]
+        dict lappend groups [list [clock_gate [[lindex $entry 0] findITerm CLK]] $slice] $entry
       }
       set centres {}
-      dict for {gate entries} $groups {
-        set sum 0
+      dict for {key entries} $groups {
+        set sum_along 0
         foreach entry $entries {
-          set sum [expr {$sum + [lindex $entry [expr {$across + 1}]]}]
+          set sum_along [expr {$sum_along + [lindex $entry [expr {3 - $slice_index}]]}]
         }
-        lappend centres [list $gate [expr {$sum / [llength $entries]}]]
+        lappend centres [list $key [lindex $key 1] [expr {double($sum_along) / [llength $entries]}]]
       }
+      set slices [lsort -integer -unique $band_order \
+        [lmap centre $centres {lindex $centre 1}]]
       set ordered {}
-      foreach centre [lsort -real [string map {-integer -real} $band_order] -index 1 $centres] {
-        lappend ordered {*}[serpentine [dict get $groups [lindex $centre 0]] $across $along $start_low]
+      set forward $start_low
+      foreach slice $slices {
+        set in_slice [lsearch -all -inline -integer -index 1 $centres $slice]
+        set in_slice [lsort -real [expr {$forward ? "-increasing" : "-decreasing"}] -index 2 $in_slice]
+        foreach centre $in_slice {
+          lappend ordered {*}[serpentine [dict get $groups [lindex $centre 0]] $across $along $start_low]
+        }
+        set forward [expr {!$forward}]
       }
     } else {
       set ordered [serpentine $band $across $along $start_low]

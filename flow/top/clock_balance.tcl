@@ -269,7 +269,7 @@ proc mean_arrivals {tile_tree} {
 [$gate findITerm CLK] connect $root_net
 
 # Tiles
-# With one driver per tile (TOP_ARRAY_DRIVERS = tile), each tile that is early gets delay
+# With one driver per tile (TOP_ARRAY_DRIVERS = tile or channel), each tile that is early gets delay
 # buffers ahead of its driver until its clock pin is within 10 ps of the latest tile's.
 proc tile_arrivals {} {
   estimate_parasitics -placement
@@ -297,7 +297,7 @@ proc tile_driver {tile} {
   utl::error FLW 949 "clock balance: no driver of [$tile getName]/clk"
 }
 
-if {$::env(TOP_ARRAY_DRIVERS) eq "tile"} {
+if {$::env(TOP_ARRAY_DRIVERS) in {tile channel}} {
   set tile_delay_master [$db findMaster BUFx2_ASAP7_75t_L]
   set ::tile_delay_count 0
   for {set pass 0} {$pass < 4} {incr pass} {

@@ -79,6 +79,33 @@ set root_net [clock_buffer clkarray_root $buffer_master \
   [expr {[lindex $gate_location 0] - $width}] [lindex $gate_location 1] $array_net]
 
 set branch_nets [list $array_net $root_net]
+
+# Channel drivers (TOP_ARRAY_DRIVERS = channel): each tile's clock pin lies on its north edge,
+# at the foot of the channel above it (row 0: the band between the array and the north strip's
+# first row). Its driver stands at the west end of that channel, on the west strip's rows
+# beside the array, fed straight from the root buffer, and its net runs east along the channel,
+# which holds no cells. Driven from the strips instead, the nets of rows 1 to 3 crossed a tile
+# and the global router took them round through the channels on M2 to M4 (run 15: 215 to 310
+# ps of slew at the tile pins), and the north strip's trunk went round the die (about 400 ps).
+if {$::env(TOP_ARRAY_DRIVERS) eq "channel"} {
+  set x [expr {$west - $halo - $width}]
+  foreach side {north south} {
+    foreach column {0 1} {
+      foreach pin [dict get $tile_pins "$side $column"] {
+        set iterm [lindex $pin 0]
+        set inst_name [[$iterm getInst] getName]
+        regexp {_r(\d+)_c} $inst_name -> row
+        set y [expr {[[$iterm getBBox] yMax] + ($column == 0 ? 0 : $height)}]
+        set tile_net [clock_buffer clkarray_r${row}_c${column} $buffer_master $x $y $root_net]
+        $iterm connect $tile_net
+        lappend branch_nets $tile_net
+      }
+    }
+  }
+  utl::info FLW 943 "Array clock branch (channel drivers): [llength $branch_nets] nets, 8 tile clock pins."
+  return
+}
+
 foreach side {north south} {
   if {$side eq "north"} {
     set strip_y [expr {$north + $halo}]

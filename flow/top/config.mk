@@ -55,7 +55,10 @@ export MIN_ROUTING_LAYER = M2
 export MAX_ROUTING_LAYER = M7
 export MACRO_PLACE_HALO = 2 2
 export MACRO_ROWS_HALO_X = 2
-export MACRO_ROWS_HALO_Y = 2
+# Rows stop 2.4 um from a macro in y. The power grid keeps 2.1 um clear around each tile (half
+# the channel), and at 2 um the first row above the array kept a VSS rail that no M5 strap
+# reached for 227 um (run 15: 510 pins up to 808 mV in sign-off's drop analysis).
+export MACRO_ROWS_HALO_Y = 2.4
 export POST_TAPCELL_TCL = $(PROJECT_ROOT)/flow/top/tapcell_post.tcl
 export PDN_TCL = $(PROJECT_ROOT)/flow/top/pdn.tcl
 
@@ -64,7 +67,12 @@ export PDN_TCL = $(PROJECT_ROOT)/flow/top/pdn.tcl
 export SCAN_CHAINS = clk:scan_in[8]:scan_out[8] clk:scan_in[9]:scan_out[9] \
   ring_clk:scan_in[10]:scan_out[10]
 export SCAN_ENDS_AT_PORTS = 1
+# A chain takes the flops of one clock gate together, in slices 30 um deep in y, so that it
+# walks each strip along its length (flow/common/scan_stitch.tcl). On run 16's placement this
+# cut the hops over 100 um from 48 to 7 and the chains' wire from 20.5 to 15.2 mm.
 export SCAN_GROUP_BY_GATE = 1
+export SCAN_GROUP_SPAN = 30
+export SCAN_GROUP_AXIS = y
 # The entry registers of chains 0 to 7 are part of those chains already.
 export SCAN_EXCLUDE = *scan_entry_q*
 
@@ -80,9 +88,10 @@ export HOLD_SLACK_MARGIN = 10
 export SETUP_SLACK_MARGIN = 0
 export SKIP_CTS_REPAIR_TIMING = 1
 export CTS_BUF_LIST = BUFx4_ASAP7_75t_L BUFx8_ASAP7_75t_L BUFx12_ASAP7_75t_L
-# Array drivers: one per tile column in each strip (column), or one per tile, each delayed
-# on its own to the latest tile's arrival (tile).
-export TOP_ARRAY_DRIVERS ?= tile
+# Array drivers: one per tile column in each strip (column); one per tile in the strips, each
+# delayed on its own to the latest tile's arrival (tile); or one per tile at the west end of
+# the channel that holds its clock pin, delayed in the same way (channel).
+export TOP_ARRAY_DRIVERS ?= channel
 export PRE_CTS_TCL = $(PROJECT_ROOT)/flow/top/clock_tree.tcl
 export POST_CTS_TCL = $(PROJECT_ROOT)/flow/top/clock_balance.tcl
 
@@ -95,10 +104,14 @@ export GDS_ALLOW_EMPTY = fakeram.*
 export PRE_FINAL_REPORT_TCL = $(PROJECT_ROOT)/flow/top/final_report.tcl
 
 # Global route
-# The SRAM pin edges in the south-west corner and the north strip keep about 200 of a million
-# global-route demands over capacity after 30 rounds (a trial on run 10's placement). The
-# detailed router is left to clear them, and the global router stops after 12 rounds.
-# Repair at global route would run those rounds again, so the tree stage's repair stands.
+# The SRAM pin edges in the south-west corner and the north strip keep a few hundred of a
+# million global-route demands over capacity after 12 rounds, which the detailed router
+# clears. The global router stops there, and its incremental rounds are allowed the same.
+# Repair runs again on global-route parasitics: run 17's placement-parasitic repair left
+# setup at -206 ps, hold at -80 ps and 141 slew misses once global route's parasitics were
+# read. The tiles' clock pins are then balanced again on them (run 17: 396 to 516 ps before,
+# 506 to 523 ps after). Balanced ahead of repair, the resizer stopped with EST-0104.
 export PRE_GLOBAL_ROUTE_TCL = $(PROJECT_ROOT)/flow/top/global_route_pre.tcl
+export POST_GLOBAL_ROUTE_TCL = $(PROJECT_ROOT)/flow/top/tile_rebalance.tcl
 export GLOBAL_ROUTE_ARGS = -congestion_iterations 12 -congestion_report_iter_step 4 -allow_congestion -verbose
-export SKIP_INCREMENTAL_REPAIR = 1
+export SKIP_INCREMENTAL_REPAIR = 0

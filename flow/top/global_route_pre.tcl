@@ -26,19 +26,32 @@ if {[info commands stock_global_route] eq ""} {
   }
 }
 
-# Parasitics for the stage's report
-# After the incremental round ends with overflow, estimate_parasitics -global_routing stops
-# with EST-0005 as if nothing were routed. Those parasitics feed only the stage's metrics,
-# so placement parasitics stand in there, with a warning.
+# Global-route parasitics after an incremental round
+# Once an incremental round ends with overflow, estimate_parasitics -global_routing stops with
+# EST-0005 as if nothing were routed. The design is then routed again in full, so that repair
+# and the stage's report see global-route parasitics, not placement ones.
 if {[info commands stock_estimate_parasitics] eq ""} {
   rename estimate_parasitics stock_estimate_parasitics
   proc estimate_parasitics {args} {
-    if {[catch {stock_estimate_parasitics {*}$args} message]} {
-      if {"-global_routing" ni $args} {
-        error $message
-      }
-      utl::warn FLW 953 "Global-route parasitics unavailable ($message); placement parasitics used."
-      stock_estimate_parasitics -placement
+    if {![catch {stock_estimate_parasitics {*}$args} message]} {
+      return
     }
+    if {"-global_routing" ni $args} {
+      error $message
+    }
+    utl::warn FLW 953 "Global-route parasitics unavailable ($message); routing again in full."
+    stock_global_route {*}$::env(GLOBAL_ROUTE_ARGS)
+    stock_estimate_parasitics {*}$args
+  }
+}
+
+# Repair at global route
+# The stage bars DONT_USE_CELLS again once routed, so SLVT and the scan flops are released
+# for repair here as in the earlier stages.
+if {[info commands stock_repair_timing_helper] eq ""} {
+  rename repair_timing_helper stock_repair_timing_helper
+  proc repair_timing_helper {args} {
+    source $::env(PROJECT_ROOT)/flow/common/repair_cells.tcl
+    stock_repair_timing_helper {*}$args
   }
 }

@@ -58,8 +58,11 @@ add_pdn_connect -grid top -layers {M2 M5}
 add_pdn_connect -grid top -layers {M5 M6}
 
 # M7 holds only the via landings between M6 and M9. The kit's deck wants more room between
-# V6, V7 and V8 cuts than the LEF's rules give pdngen, hence the cut pitch.
-add_pdn_connect -grid top -layers {M6 M9} -cut_pitch {0.114 0.114}
+# V6, V7 and V8 cuts than the LEF's rules give pdngen, hence the cut pitch. Its M7 is at most
+# 640 nm wide across (M7.W.2), and a landing as wide as the 1.6 um M9 strap above it broke
+# that at every crossing (run 15: 920 markers). Four cut columns make a landing 630 nm wide.
+set landing_columns 4
+add_pdn_connect -grid top -layers {M6 M9} -cut_pitch {0.114 0.114} -max_columns $landing_columns
 
 # SRAMs
 # Their supply pins are M4 bars across the whole macro, so the strip's M5 straps land on them.
@@ -80,7 +83,7 @@ foreach positions [list [lsort -integer -unique $tile_lefts] [lsort -integer -un
 set tile_halo [expr {ceil($channel / 2.0 / $dbu * 10) / 10}]
 define_pdn_grid -name tile -macro -cells mta_tile -voltage_domains CORE \
   -halo [lrepeat 4 $tile_halo] -grid_over_boundary
-add_pdn_connect -grid tile -layers {M6 M9} -cut_pitch {0.114 0.114}
+add_pdn_connect -grid tile -layers {M6 M9} -cut_pitch {0.114 0.114} -max_columns $landing_columns
 
 pdngen
 

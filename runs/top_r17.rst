@@ -1,0 +1,65 @@
+Top run 17: tile clocks driven along the channels, supply grid and scan fixes
+=========================================================================
+
+Run 17 takes run 16's synthesis through the floorplan, placement, tree and global route
+with four changes, each from a miss of run 15's sign-off:
+
+* Tile clock drivers at the west end of each tile's channel (``TOP_ARRAY_DRIVERS=channel``).
+  Run 15's routed nets showed why its tiles were clocked apart. The north strip's trunk
+  went west to the die edge, down the channel between tile rows 0 and 1, east to the die
+  edge and back (global route's guide already took that way), and the nets from the strip
+  drivers to rows 1 to 3 never crossed a tile on M7: they went along the strip on M2 to the
+  channel between the tile columns, down it on M3 and back along a row channel on M4. Each
+  tile's clock pin lies at the foot of the channel above it, so its driver now stands on the
+  west strip at that channel's end and its net runs along the channel, which has no cells.
+* Stacks between M6 and M9 with four cut columns, so their M7 landings are 630 nm wide
+  (``M7.W.2``, at most 640 nm; run 15: 1.54 um, 920 markers).
+* Rows 2.4 um from a macro in y (was 2 um). The grid keeps 2.1 um clear around each tile,
+  and the first row above the array had kept a VSS rail at y = 261.36 um that no M5 strap
+  reached over 227 um (run 15: up to 808 mV). A check of the rails' via gaps on the new
+  grid finds no rail with a gap over 30 um (was that one).
+* Scan chains in slices 30 um deep in y, a gate's flops together within a slice
+  (``SCAN_GROUP_SPAN``, ``SCAN_GROUP_AXIS``). Restitched on run 16's placement, the hops over
+  100 um went from 48 to 7 and the chains' wire from 20.5 to 15.2 mm.
+
+An experiment on run 16's tree with the clock nets held to M6 and M7 (``set_routing_layers
+-clock M6-M7``) raised the overflow from 120 to 636 and left the trunk's detour in place, and
+it does not reach the nets into the tiles, which the router counts as leaf nets. It was
+not kept.
+
+Tree and repair (SS, placement parasitics)::
+
+   [INFO FLW-0952] tile balance 0: tile clock pins from 149.8 to 251.3 ps, 0 delay buffers
+   [INFO FLW-0952] tile balance 2: tile clock pins from 236.2 to 259.9 ps, 21 delay buffers
+   [INFO FLW-0947] clock balance 7: top registers 630.1 ps, tile registers 620.9 ps, SRAMs 592.6 ps
+   [INFO RSZ-0032] Inserted 4611 hold buffers.
+   tns max 0.00   wns max 0.00   worst slack min 7.72
+
+Global route, 12 rounds: 292 overflows (run 16: 120), 572,909 um of wire (run 16:
+583,978 um). The overflow gathers at the north strip's mouth into the channel between the
+tile columns and over the west edge of the op SRAM ``g_bank[0].g_sram[1]`` beside it.
+
+.. image:: top_r17_grt.png
+   :width: 400
+
+Timing on global route's parasitics
+-----------------------------------
+
+The flow had repaired on placement parasitics only (run 16's global-route stage fell back to
+them after ``EST-0005``). Read on global route's parasitics after the stage, in a separate
+session that routed run 17's database again::
+
+   u_tile_r0_c1 clk arrival 516.4      u_tile_r2_c1 clk arrival 396.0
+   worst slack max -206.04             worst slack min -79.58
+   tns max -29567.90                   141 slew violations (worst 958.5 ps at wire7052/A)
+
+The worst setup paths end at the result SRAMs' write data and on a scan hop into the south
+strip; the worst hold at a column feed of ``u_tile_r0_c1`` and at the ring endpoint. The
+flow now repairs again on global route's parasitics (``SKIP_INCREMENTAL_REPAIR=0``; after
+an incremental round ends with overflow, ``estimate_parasitics -global_routing`` stops with
+``EST-0005`` as if nothing were routed, so the stage routes again in full) and balances the
+tiles' clock pins again on those parasitics (``flow/top/tile_rebalance.tcl``). On run 17's
+global route the rebalance, tried in a separate session, took the pins from 396.0 to
+516.4 ps to 505.3 to 522.6 ps in three passes: without delay cells the east column's
+channel nets arrive up to 200 ps after the west column's, and a BUFx2 there gives 24 to 27
+ps. Run 19 is run 17's tree with both.
