@@ -48,7 +48,11 @@ tile-final: tile-route
 	$(TILE_FLOW) finish
 
 # One session a corner: with both corners loaded, the fast view gets the slow clock-to-QN.
-tile-abstract: tile-final
+# The views are written again only when the routed tile is newer, since the top's stages
+# count them as inputs and would all run again.
+tile-abstract: tile-final $(TILE_RESULTS)/mta_tile_typ.lib
+
+$(TILE_RESULTS)/mta_tile_typ.lib: $(TILE_RESULTS)/6_final.odb
 	$(TILE_FLOW) CORNERS=slow generate_abstract
 	$(TILE_FLOW) CORNERS=fast generate_abstract
 	$(TILE_FLOW) CORNERS=typ generate_abstract

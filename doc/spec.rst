@@ -919,6 +919,10 @@ Each exception has a written reason in the constraints. Those planned are:
 
 - In func, ``scan_en`` is held at 0 by case analysis, and in shift at 1,
   because that is what defines the modes.
+- In func, the top's paths to scan data inputs (``SI``) are false. With
+  ``scan_en`` at 0 every scan flop's mux selects ``D``, so a value at ``SI`` is
+  never captured; OpenSTA still times the ``SI`` checks whatever ``SE``'s case.
+  Shift mode times those paths at its own clock.
 - Paths between ``clk`` and ``ring_clk`` are bounded by a maximum delay of
   937 ps without clock latency, and have no hold check. Each such path is a
   request or acknowledge into a two-flop synchronizer, or data held still until

@@ -107,11 +107,11 @@ export PRE_FINAL_REPORT_TCL = $(PROJECT_ROOT)/flow/top/final_report.tcl
 # The SRAM pin edges in the south-west corner and the north strip keep a few hundred of a
 # million global-route demands over capacity after 12 rounds, which the detailed router
 # clears. The global router stops there, and its incremental rounds are allowed the same.
-# Repair runs again on global-route parasitics: run 17's placement-parasitic repair left
-# setup at -206 ps, hold at -80 ps and 141 slew misses once global route's parasitics were
-# read. The tiles' clock pins are then balanced again on them (run 17: 396 to 516 ps before,
-# 506 to 523 ps after). Balanced ahead of repair, the resizer stopped with EST-0104.
+# The tiles' clock pins are balanced again on global route's parasitics (run 17: 396 to
+# 516 ps before, 505 to 523 ps after). Repair at global route is skipped: on run 17's tree
+# it took setup from -303 to -85 ps, then its hold pass made about 20 repairs a minute on
+# 1,852 endpoints and was stopped (run 19).
 export PRE_GLOBAL_ROUTE_TCL = $(PROJECT_ROOT)/flow/top/global_route_pre.tcl
 export POST_GLOBAL_ROUTE_TCL = $(PROJECT_ROOT)/flow/top/tile_rebalance.tcl
 export GLOBAL_ROUTE_ARGS = -congestion_iterations 12 -congestion_report_iter_step 4 -allow_congestion -verbose
-export SKIP_INCREMENTAL_REPAIR = 0
+export SKIP_INCREMENTAL_REPAIR = 1

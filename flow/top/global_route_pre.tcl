@@ -45,13 +45,3 @@ if {[info commands stock_estimate_parasitics] eq ""} {
   }
 }
 
-# Repair at global route
-# The stage bars DONT_USE_CELLS again once routed, so SLVT and the scan flops are released
-# for repair here as in the earlier stages.
-if {[info commands stock_repair_timing_helper] eq ""} {
-  rename repair_timing_helper stock_repair_timing_helper
-  proc repair_timing_helper {args} {
-    source $::env(PROJECT_ROOT)/flow/common/repair_cells.tcl
-    stock_repair_timing_helper {*}$args
-  }
-}
