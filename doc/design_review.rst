@@ -86,10 +86,11 @@ their fixes are part of :doc:`interface`. The fixes are written into
        own branch inside the skew window. Write paths keep about 600 ps of
        setup slack.
      - Top run 11: SRAM clock arrivals 545.6 to 575.5 ps against a target of
-       566.3 ps at the tree stage. Top run 15, routed: hold buffers 8.29% of
-       the top's cell area (``make check-cell-mix``, over the 8% allowance);
-       SRAM clock pins 117 to 224 ps ahead of the registers' mean
-       (``make check-clock-tree``), further ahead than the 40 ps planned.
+       566.3 ps at the tree stage. Top run 17, routed: hold buffers 11.66% of
+       the top's cell area (``make check-cell-mix``, over the 8% allowance;
+       run 15: 8.29%); SRAM clock pins from 53 ps behind to 95 ps ahead of
+       the registers' mean (``make check-clock-tree``), not the 40 ps ahead
+       planned.
    * - R7
      - The cell gave slice writes priority over an accumulate in the same
        stage-2 cycle. Each stage holds one op, so the two cannot meet, and the
@@ -121,14 +122,14 @@ their fixes are part of :doc:`interface`. The fixes are written into
        unshared tree adds about 27 ps at FF, so a 45 to 50 ps hop between tiles
        missed hold by 10 to 15 ps.
      - Minor
-     - The tile clock pin moved to the middle of the north edge and is driven
-       down each tile column over M7 from the north and south strips. Each
-       tile input carries a delay cell inside the tile, set by the tile's
-       minimum input delay.
-     - ``make check-flat-timing`` on top run 15 (routed) and tile run 4,
-       with the tile-to-tile paths reported apart: at SS tile-to-tile hold
-       -133.4 ps, since the array's routed trunk clocks two tiles about
-       340 ps late; the planned balance is not met yet.
+     - The tile clock pin moved to the middle of the north edge. Each tile
+       has its own driver at the west end of the channel above it, delayed
+       to match the latest tile. Each tile input carries a delay cell inside
+       the tile, set by the tile's minimum input delay.
+     - ``make check-flat-timing`` on top run 17 (routed) and tile run 4,
+       with the tile-to-tile paths reported apart: tile-to-tile hold
+       +112.7 ps at SS and +30.8 ps at FF (run 15: -133.4 and -218.0 ps);
+       neighbouring tiles up to 90.6 ps apart against the 20 ps goal.
    * - R11
      - One ICGx1 on a 32-bit accumulator group (about 19 fF) gives about 143 ps
        of clock slew at TT against the 60 ps limit, and the kit bars resizing
@@ -153,8 +154,9 @@ their fixes are part of :doc:`interface`. The fixes are written into
        tile and 2.5% to the top, and the top is fed at the cluster grid's
        points on M9.
      - Sign-off ir at the tile (tile run 4, 0.124%) and at the top (top run
-       15: VDD 3.24% against 2.5%, and one clock driver whose VSS rail is off
-       the grid).
+       17: VDD 4.06% and VSS 8.55% against 2.5%; the VSS drop sits in the
+       band between the west SRAMs and the array, which no M9 VSS strap
+       crosses).
    * - S1
      - With R3's fix, a core reset dropped ``issue_ready`` and ``result_valid``
        asynchronously, between ``clk`` edges, into an issuer still running on

@@ -42,3 +42,7 @@ top_r16,top,grt,,,,120,,,583978 um of wire
 top_r15,top,route,,,,,0,,detailed route clean in 72 min on 8 threads; GDS written
 top_r15,top,signoff,-0.301,,-0.307,,,,signoff: slack electrical clocks ir fail (north array trunk about 400 ps of wire); skew 642 ps insertion 1102 ps (routed)
 top_r16,top,route,,,,,1124,,stopped in the third detailed-route iteration; no DRT-0255; 1124 violations after the second (run 15: 1222)
+top_r17,top,grt,,,,292,,,572909 um of wire; tile clock drivers along the channels
+top_r17,top,route,,,,,0,,detailed route clean in 100 min on 6 threads; GDS written
+top_r17,top,signoff,-0.133,,-0.042,,0,,signoff: slack clocks electrical ir open; skew 249 ps insertion 790 ps neighbouring tiles 91 ps (routed)
+top_r19,top,grt,-0.085,,,,,,repair on global-route parasitics: setup -303 to -85 ps; hold pass stopped after 20 min

@@ -62,4 +62,75 @@ tiles' clock pins again on those parasitics (``flow/top/tile_rebalance.tcl``). O
 global route the rebalance, tried in a separate session, took the pins from 396.0 to
 516.4 ps to 505.3 to 522.6 ps in three passes: without delay cells the east column's
 channel nets arrive up to 200 ps after the west column's, and a BUFx2 there gives 24 to 27
-ps. Run 19 is run 17's tree with both.
+ps.
+
+Run 19 took run 17's tree through global route with repair on global route's parasitics
+(``SKIP_INCREMENTAL_REPAIR=0``). With the rebalance ahead of repair, the resizer stopped at
+once with ``EST-0104`` (inconsistent parasitics state), so the rebalance moved after the
+stage. Repair then took setup from -303 to -85 ps (TNS -29.9 to -12.3 ns; a scan hop into
+``result_data[230]`` stayed worst), but its hold pass made about 20 repairs a minute on
+1,852 endpoints, stuck at -77 ps at the inputs of ``u_tile_r0_c1``, the latest tile, and
+was stopped after 20 minutes. The committed flow therefore skips repair at global route and
+keeps the rebalance after it; run 20 is that flow on run 17's tree.
+
+Detailed route
+--------------
+
+``do-5_2_route`` on 6 threads, beside other jobs, 100 minutes, no ``DRT-0255``::
+
+   Iteration          0      1      2     3    4    5    6    7    8
+   Violations     9,802  1,121    793    22   20   20    3    3    0 The flow then
+wrote the filled database, its SPEF and the GDS.
+
+.. image:: top_r17_final.png
+   :width: 400
+
+Sign-off
+--------
+
+``signoff run signoff/mta_top.toml --record`` with ``build/top`` pointing at run 17, and
+the func mode's cut of the top's ``SI`` paths in place (the flow reads ``sdc/mta_top.sdc``,
+which that cut does not touch): 24 passed, open ``slack``, ``clocks``, ``electrical`` and
+``ir``, failed ``drc`` only because its pending row found nothing to cover (the row is
+gone). Against run 15:
+
+=============================== ========================== ==========================
+Figure                          Run 15                     Run 17
+=============================== ========================== ==========================
+Setup at SS                     -301 ps, 420 endpoints     -133 ps, 406 endpoints
+Hold at SS / FF                 -271 / -307 ps             -42 / -33 ps
+Slew, pins over 320 ps at SS    344                        143
+Port skew at SS                 142 ps                     99 ps
+Clock slew at TT                350 ps                     287 ps
+DRC markers judged              920 (M7.W.2)               0
+IR drop VDD / VSS               3.24% / 808 mV             4.06% / 8.55% (59.8 mV)
+Skew, all registers (own)       642.2 ps                   249.4 ps
+Insertion delay (own)           1102.2 ps                  789.8 ps
+Neighbouring tiles (own)        366.8 ps                   90.6 ps
+Tile-to-tile hold SS / FF (own) -133.4 / -218.0 ps         +112.7 / +30.8 ps
+Hold buffer area (own)          8.29%                      11.66%
+=============================== ========================== ==========================
+
+The worst setup path now runs from the result queue's write pointer into a result SRAM's
+write data, and the worst hold from ``issue_col_data[234]`` into the issue register. With
+the routed SPEF the tiles' registers sit between 578 and 714 ps (means), and the top's own
+between 540 and 790 ps, where the tree stage had balanced the top's gated branches to
+within 15 ps on placement parasitics: the top's tree has the same estimate gap that the
+tiles had. The SRAM clock pins lie between 53 ps behind and 95 ps ahead of the registers'
+mean.
+
+VDD's drop rose because each stack from M6 to M9 now has 8 cuts a layer where it had 26
+(``M7.W.2``); the next grid should keep the landings narrow with more, narrower M9 straps.
+VSS's worst drop is in the narrow band between the west op SRAMs and the array, which no M9
+VSS strap crosses.
+
+Own checks on run 17: ``check-scan`` passes (11 chains, 19,758 flops), ``check-channels``
+passes (4.032 um, empty), the top floorplan check passes on the placed database (984
+checks); ``check-cell-mix``, ``check-clock-tree`` and both ``check-flat-timing`` runs fail
+with the figures above.
+
+An ECO on the routed database was tried on a copy of run 15 and is not in the flow: after
+repair (setup -301 to -13 ps, hold at SS -271 to -138 ps, slew misses 344 to 86, all
+estimated) and a global route of the 8,788 changed nets, the detailed router in a new
+session rerouted the whole design over the old wires (530,000 violations at a fifth of its
+first pass) and was stopped.

@@ -15,13 +15,15 @@ everything seen at the ports in [doc/interface.rst](doc/interface.rst).
 **Status: not signed off.** Both levels are built at full size. The tile
 (above) is routed and its own `signoff run` gives SIGNOFF PASS, again on a
 rebuild from the committed files (tile run 4, figures in runs/signoff.csv).
-The top is routed to GDS (top run 15, detailed route clean) and its full
-`signoff run` fails on slack, electrical, clocks, IR drop and DRC (the supply
-grid's M7 landings are too wide): the array's clock
-trunk in the north strip routed with about 400 ps of wire, which the flow's
-estimates did not show, so two tiles are clocked about 340 ps late. Run 16, the
-committed flow with no hand step, got past the point where earlier runs stopped
-in detailed routing but has not finished. The open items stand in
+The top is routed to GDS (top run 17, detailed route clean). Its full
+`signoff run` passes 24 checks, DRC among them, and leaves slack (setup
+-133 ps, hold -42 ps at SS), clocks, electrical and IR drop open: the flow
+balances and repairs on placement parasitics, and the routed clock trees
+spread further than those showed. Run 17 predates two flow changes that
+balance the tiles again on global-route parasitics; run 20 carries them and
+has not been signed off. `make signoff` has not yet run to its end: the one
+attempt rebuilt the tile and passed its checks, then lost the top's detailed
+route to a lack of memory beside other jobs. The open items stand in
 [signoff/pending](signoff/pending).
 
 **RTL freeze.** The RTL is frozen from commit f1d1ff5 on. Later changes need a
@@ -57,22 +59,22 @@ reason from a report, a review or a failing test. At the freeze:
 | Top cells at first synthesis | about 14,000 (ceiling 28,000) | 22,053 | top run 11 |
 | Top placed setup slack at SS | within 47 ps of 0 | no violation | top run 16 (run 12: +23.5 ps) |
 | Top setup slack after the clock tree, placement parasitics | at least 0 | 0 (no violation), hold +1.1 ps | top run 16 |
-| Top global-route overflow | none left for detailed route | 120 | top run 16 (run 13: 803) |
-| Top detailed route | clean | 0 violations | top run 15 |
-| Top setup slack at SS, routed and extracted | at least 0 | -301 ps (420 endpoints) | top run 15, `signoff` |
-| Top hold slack, routed and extracted | at least 0 | -271 ps at SS, -307 ps at FF | top run 15, `signoff` |
-| Whole-array flat timing at SS, both levels' SPEF | at least 0 | setup -301.1 ps, hold -276.1 ps; tile to tile setup +51.7 ps, hold -133.4 ps | top run 15, `make check-flat-timing` |
-| Clock insertion delay at SS | at most 595 ps | 1102.2 ps | top run 15, `make check-clock-tree`, routed |
-| Clock skew over all registers at SS | at most 100 ps | 642.2 ps | top run 15, `make check-clock-tree`, routed |
-| Skew between neighbouring tiles | goal 20 ps | 366.8 ps | top run 15, `make check-clock-tree`, routed |
-| Top hold buffer area | under 8% | 8.29% | top run 15, `make check-cell-mix` |
-| Top SLVT share | at most 25% | 0.05% | top run 15, `make check-cell-mix` |
-| Top static IR drop (share of 3%) | 2.5% | VDD 3.24%; VSS 808 mV at one clock driver off the grid | top run 15, `signoff` |
-| Top slew and capacitance | Liberty and 320 ps | 344 pins over the slew limit, 3 over capacitance | top run 15, `signoff` |
-| Top DRC | clean | 920 markers of M7.W.2 (supply grid's M7 landings) | top run 15, `signoff` |
-| Top LVS, routing, equivalence, gate simulation | clean | pass | top run 15, `signoff` |
-| Top scan chains | shift through every chain | 11 chains, 19,758 flops | top run 15, `make check-scan` |
-| Top channels | 4 to 10 um, empty | 4.032 um, empty, utilization 52.5% | top run 15, `make check-channels` |
+| Top global-route overflow | none left for detailed route | 292 | top run 17 (run 16: 120) |
+| Top detailed route | clean | 0 violations | top run 17 |
+| Top setup slack at SS, routed and extracted | at least 0 | -133 ps (406 endpoints) | top run 17, `signoff` |
+| Top hold slack, routed and extracted | at least 0 | -42 ps at SS, -33 ps at FF | top run 17, `signoff` |
+| Whole-array flat timing at SS, both levels' SPEF | at least 0 | setup -133.2 ps, hold -48.3 ps; tile to tile setup +348.6 ps, hold +112.7 ps | top run 17, `make check-flat-timing` |
+| Clock insertion delay at SS | at most 595 ps | 789.8 ps | top run 17, `make check-clock-tree`, routed |
+| Clock skew over all registers at SS | at most 100 ps | 249.4 ps | top run 17, `make check-clock-tree`, routed |
+| Skew between neighbouring tiles | goal 20 ps | 90.6 ps | top run 17, `make check-clock-tree`, routed |
+| Top hold buffer area | under 8% | 11.66% | top run 17, `make check-cell-mix` |
+| Top SLVT share | at most 25% | 0.05% | top run 17, `make check-cell-mix` |
+| Top static IR drop (share of 3%) | 2.5% | VDD 4.06%, VSS 8.55% | top run 17, `signoff` |
+| Top slew and capacitance | Liberty and 320 ps | 143 pins over the slew limit, none over capacitance | top run 17, `signoff` |
+| Top DRC | clean | clean in the rules judged (run 15: 920 markers of M7.W.2) | top run 17, `signoff` |
+| Top LVS, routing, equivalence, gate simulation | clean | pass | top run 17, `signoff` |
+| Top scan chains | shift through every chain | 11 chains, 19,758 flops | top run 17, `make check-scan` |
+| Top channels | 4 to 10 um, empty | 4.032 um, empty, utilization 53.1% | top run 17, `make check-channels` |
 
 Figures marked as estimates come from placement parasitics, before routing.
 Top timing and power figures on paths and cells that touch the SRAMs rest on
@@ -111,6 +113,9 @@ each corner (`check-flat-timing`), clock skew and insertion delay
 (`check-clock-tree`) and the reset simulation (`check-reset-xsim`). Each own
 check prints one verdict line and was seen failing on a bad input in
 tests/cases/.
+
+The stock detailed router holds 17 GB on the top at 8 threads, so a machine
+running `make signoff` should not route another design beside it.
 
 Stages have their own targets (`make tile-synth`, `tile-place`, `tile-cts`,
 `tile-route`, `tile-final`, `tile-abstract`, `top-synth`, `top-place`,
