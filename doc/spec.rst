@@ -688,6 +688,13 @@ view) to the top registers' mean. The east column's nets are 112 um longer than 
 column's, so before that step the tile clock pins spread over about 100 ps (top run 17,
 placement parasitics), and after it over 24 ps.
 
+Placement parasitics do not predict the channel nets well: read on global route's
+parasitics, run 17's balanced pins spread from 396 to 516 ps. After global route,
+``flow/top/tile_rebalance.tcl`` therefore measures each tile's arrival without its delay
+cells on global route's parasitics and sets each chain again, in up to four passes, until
+the pins lie within 20 ps (run 17's global route: 505 to 523 ps after three passes, a BUFx2
+giving 24 to 27 ps there).
+
 Top run 17 at SS with placement parasitics: gated branches from 466.3 to 639.2 ps before
 and 608.8 to 645.0 ps after 120 delay buffers, the SRAMs 532.7 to 650.4 ps against a
 target of 586.1 ps, and the tiles' registers at 620.9 ps against the top's mean of

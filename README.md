@@ -22,8 +22,9 @@ balances and repairs on placement parasitics, and the routed clock trees
 spread further than those showed. Run 17 predates two flow changes that
 balance the tiles again on global-route parasitics; run 20 carries them and
 has not been signed off. `make signoff` has not yet run to its end: the one
-attempt rebuilt the tile and passed its checks, then lost the top's detailed
-route to a lack of memory beside other jobs. The open items stand in
+attempt rebuilt the tile and passed its checks, then its top's detailed route
+was killed by the system (signal 9, at 17 GB) while two other routes shared
+the machine. The open items stand in
 [signoff/pending](signoff/pending).
 
 **RTL freeze.** The RTL is frozen from commit f1d1ff5 on. Later changes need a
@@ -114,8 +115,8 @@ each corner (`check-flat-timing`), clock skew and insertion delay
 check prints one verdict line and was seen failing on a bad input in
 tests/cases/.
 
-The stock detailed router holds 17 GB on the top at 8 threads, so a machine
-running `make signoff` should not route another design beside it.
+The detailed router holds about 17 GB on the top at 8 threads, so `make signoff`
+should not share the machine with another route.
 
 Stages have their own targets (`make tile-synth`, `tile-place`, `tile-cts`,
 `tile-route`, `tile-final`, `tile-abstract`, `top-synth`, `top-place`,
