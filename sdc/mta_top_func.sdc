@@ -10,4 +10,8 @@ source sdc/mta_top.sdc
 # With scan_en held low each scan flop's mux passes D, so nothing launched at an SI pin's
 # driver is captured through SI in this mode. OpenSTA times SI's checks whatever SE's case
 # (top run 15's worst setup path was such a hop), so they are cut here; shift mode times them.
-set_false_path -to [get_pins -hierarchical */SI]
+# The synthesized netlist has no scan flops yet, hence the guard.
+set scan_data_pins [get_pins -quiet -hierarchical */SI]
+if {[llength $scan_data_pins]} {
+  set_false_path -to $scan_data_pins
+}
