@@ -154,9 +154,9 @@ their fixes are part of :doc:`interface`. The fixes are written into
        tile and 2.5% to the top, and the top is fed at the cluster grid's
        points on M9.
      - Sign-off ir at the tile (tile run 4, 0.124%) and at the top (top run
-       17: VDD 4.06% and VSS 8.55% against 2.5%; the VSS drop sits in the
-       band between the west SRAMs and the array, which no M9 VSS strap
-       crosses).
+       17: VDD 4.06% and VSS 8.55% against 2.5%; over half the VSS pins
+       are past 17.5 mV, in the strips that lie 20 to 50 um from the nearest
+       VSS feed point).
    * - S1
      - With R3's fix, a core reset dropped ``issue_ready`` and ``result_valid``
        asynchronously, between ``clk`` edges, into an issuer still running on

@@ -121,8 +121,10 @@ mean.
 
 VDD's drop rose because each stack from M6 to M9 now has 8 cuts a layer where it had 26
 (``M7.W.2``); the next grid should keep the landings narrow with more, narrower M9 straps.
-VSS's worst drop is in the narrow band between the west op SRAMs and the array, which no M9
-VSS strap crosses.
+On VSS, 54,010 of 98,935 pins are past 17.5 mV, across the west, south and north-west
+strips. Those strips lie 20 to 50 um from the nearest VSS feed point, since the VSS points
+sit half a pitch off VDD's in both directions, so their current runs sideways through the
+M8/M9 mesh; VDD has feed points over the west strip and only 13 pins past 17.5 mV.
 
 Own checks on run 17: ``check-scan`` passes (11 chains, 19,758 flops), ``check-channels``
 passes (4.032 um, empty), the top floorplan check passes on the placed database (984
