@@ -46,3 +46,6 @@ top_r17,top,grt,,,,292,,,572909 um of wire; tile clock drivers along the channel
 top_r17,top,route,,,,,0,,detailed route clean in 100 min on 6 threads; GDS written
 top_r17,top,signoff,-0.133,,-0.042,,0,,signoff: slack clocks electrical ir open; skew 249 ps insertion 790 ps neighbouring tiles 91 ps (routed)
 top_r19,top,grt,-0.085,,,,,,repair on global-route parasitics: setup -303 to -85 ps; hold pass stopped after 20 min
+top_r20,top,grt,,,,292,,,tiles balanced again on global-route parasitics: pins 506-523 ps
+top_r20,top,route,,,,,0,,detailed route clean in 65 min on 8 threads; GDS written
+top_r20,top,signoff,-0.137,,-0.037,,0,,SIGNOFF OPEN: slack clocks electrical ir open; skew 249 ps insertion 790 ps neighbouring tiles 52 ps (routed)

@@ -15,17 +15,15 @@ everything seen at the ports in [doc/interface.rst](doc/interface.rst).
 **Status: not signed off.** Both levels are built at full size. The tile
 (above) is routed and its own `signoff run` gives SIGNOFF PASS, again on a
 rebuild from the committed files (tile run 4, figures in runs/signoff.csv).
-The top is routed to GDS (top run 17, detailed route clean). Its full
-`signoff run` passes 24 checks, DRC among them, and leaves slack (setup
--133 ps, hold -42 ps at SS), clocks, electrical and IR drop open: the flow
-balances and repairs on placement parasitics, and the routed clock trees
-spread further than those showed. Run 17 predates two flow changes that
-balance the tiles again on global-route parasitics; run 20 carries them and
-has not been signed off. `make signoff` has not yet run to its end: the one
-attempt rebuilt the tile and passed its checks, then its top's detailed route
-was killed by the system (signal 9, at 17 GB) while two other routes shared
-the machine. The open items stand in
-[signoff/pending](signoff/pending).
+The top is routed to GDS by the committed flow (top run 20, detailed route
+clean), and its full `signoff run` gives SIGNOFF OPEN: 25 checks pass, DRC
+among them, and slack (setup -137 ps, hold -37 ps at SS), clocks, electrical
+and IR drop are open, each a row of [signoff/pending](signoff/pending). The
+flow balances and repairs the top's own clock tree on placement parasitics,
+and routed it spreads its registers over 249 ps. `make signoff` has not yet
+run to its end: the one attempt rebuilt the tile and passed its checks, then
+its top's detailed route was killed by the system (signal 9, at 17 GB) while
+two other routes shared the machine.
 
 **RTL freeze.** The RTL is frozen from commit f1d1ff5 on. Later changes need a
 reason from a report, a review or a failing test. At the freeze:
@@ -60,22 +58,22 @@ reason from a report, a review or a failing test. At the freeze:
 | Top cells at first synthesis | about 14,000 (ceiling 28,000) | 22,053 | top run 11 |
 | Top placed setup slack at SS | within 47 ps of 0 | no violation | top run 16 (run 12: +23.5 ps) |
 | Top setup slack after the clock tree, placement parasitics | at least 0 | 0 (no violation), hold +1.1 ps | top run 16 |
-| Top global-route overflow | none left for detailed route | 292 | top run 17 (run 16: 120) |
-| Top detailed route | clean | 0 violations | top run 17 |
-| Top setup slack at SS, routed and extracted | at least 0 | -133 ps (406 endpoints) | top run 17, `signoff` |
-| Top hold slack, routed and extracted | at least 0 | -42 ps at SS, -33 ps at FF | top run 17, `signoff` |
-| Whole-array flat timing at SS, both levels' SPEF | at least 0 | setup -133.2 ps, hold -48.3 ps; tile to tile setup +348.6 ps, hold +112.7 ps | top run 17, `make check-flat-timing` |
-| Clock insertion delay at SS | at most 595 ps | 789.8 ps | top run 17, `make check-clock-tree`, routed |
-| Clock skew over all registers at SS | at most 100 ps | 249.4 ps | top run 17, `make check-clock-tree`, routed |
-| Skew between neighbouring tiles | goal 20 ps | 90.6 ps | top run 17, `make check-clock-tree`, routed |
-| Top hold buffer area | under 8% | 11.66% | top run 17, `make check-cell-mix` |
-| Top SLVT share | at most 25% | 0.05% | top run 17, `make check-cell-mix` |
-| Top static IR drop (share of 3%) | 2.5% | VDD 4.06%, VSS 8.55% | top run 17, `signoff` |
-| Top slew and capacitance | Liberty and 320 ps | 143 pins over the slew limit, none over capacitance | top run 17, `signoff` |
-| Top DRC | clean | clean in the rules judged (run 15: 920 markers of M7.W.2) | top run 17, `signoff` |
-| Top LVS, routing, equivalence, gate simulation | clean | pass | top run 17, `signoff` |
-| Top scan chains | shift through every chain | 11 chains, 19,758 flops | top run 17, `make check-scan` |
-| Top channels | 4 to 10 um, empty | 4.032 um, empty, utilization 53.1% | top run 17, `make check-channels` |
+| Top global-route overflow | none left for detailed route | 292 | top run 20 (run 16: 120) |
+| Top detailed route | clean | 0 violations | top run 20 |
+| Top setup slack at SS, routed and extracted | at least 0 | -137 ps (409 endpoints) | top run 20, `signoff` |
+| Top hold slack, routed and extracted | at least 0 | -37 ps at SS, -35 ps at FF | top run 20, `signoff` |
+| Whole-array flat timing at SS, both levels' SPEF | at least 0 | setup -136.9 ps, hold -30.1 ps; tile to tile setup +361.9 ps, hold +100.3 ps | top run 20, `make check-flat-timing` |
+| Clock insertion delay at SS | at most 595 ps | 790.3 ps | top run 20, `make check-clock-tree`, routed |
+| Clock skew over all registers at SS | at most 100 ps | 249.2 ps | top run 20, `make check-clock-tree`, routed |
+| Skew between neighbouring tiles | goal 20 ps | 51.7 ps | top run 20, `make check-clock-tree`, routed |
+| Top hold buffer area | under 8% | 11.65% | top run 20, `make check-cell-mix` |
+| Top SLVT share | at most 25% | 0.05% | top run 20, `make check-cell-mix` |
+| Top static IR drop (share of 3%) | 2.5% | VDD 4.06%, VSS 8.59% | top run 20, `signoff` |
+| Top slew and capacitance | Liberty and 320 ps | 143 pins over the slew limit, none over capacitance | top run 20, `signoff` |
+| Top DRC | clean | clean in the rules judged (run 15: 920 markers of M7.W.2) | top run 20, `signoff` |
+| Top LVS, routing, equivalence, gate simulation | clean | pass | top run 20, `signoff` |
+| Top scan chains | shift through every chain | 11 chains, 19,758 flops | top run 20, `make check-scan` |
+| Top channels | 4 to 10 um, empty | 4.032 um, empty, utilization 53.1% | top run 20, `make check-channels` |
 
 Figures marked as estimates come from placement parasitics, before routing.
 Top timing and power figures on paths and cells that touch the SRAMs rest on
