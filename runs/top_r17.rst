@@ -16,8 +16,9 @@ with four changes, each from a miss of run 15's sign-off:
   (``M7.W.2``, at most 640 nm; run 15: 1.54 um, 920 markers).
 * Rows 2.4 um from a macro in y (was 2 um). The grid keeps 2.1 um clear around each tile,
   and the first row above the array had kept a VSS rail at y = 261.36 um that no M5 strap
-  reached over 227 um (run 15: up to 808 mV). A check of the rails' via gaps on the new
-  grid finds no rail with a gap over 30 um (was that one).
+  reached over 227 um (run 15: up to 808 mV). A one-off probe of the rails' via gaps
+  (not kept as a project check) found no rail on the new grid with a gap over 30 um, where
+  the old grid had that one.
 * Scan chains in slices 30 um deep in y, a gate's flops together within a slice
   (``SCAN_GROUP_SPAN``, ``SCAN_GROUP_AXIS``). Restitched on run 16's placement, the hops over
   100 um went from 48 to 7 and the chains' wire from 20.5 to 15.2 mm.
