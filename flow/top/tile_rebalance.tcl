@@ -2,8 +2,8 @@
 
 # The tree stage balances the tiles on placement parasitics, and the channel nets then route
 # with other RC (run 17: pins within 24 ps on placement parasitics, 396 to 516 ps on global
-# route's). Each tile's delay cells are taken out, the bare arrivals are measured on the
-# routed estimate, and each early tile gets delay cells ahead of its driver again.
+# route's). Each tile's arrival without its delay cells is measured on global route's
+# parasitics, and each tile's chain ahead of its driver is built again to the latest one.
 set block [ord::get_db_block]
 set db [ord::get_db]
 set delay_master [$db findMaster BUFx2_ASAP7_75t_L]
