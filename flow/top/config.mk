@@ -115,3 +115,16 @@ export PRE_GLOBAL_ROUTE_TCL = $(PROJECT_ROOT)/flow/top/global_route_pre.tcl
 export POST_GLOBAL_ROUTE_TCL = $(PROJECT_ROOT)/flow/top/tile_rebalance.tcl
 export GLOBAL_ROUTE_ARGS = -congestion_iterations 12 -congestion_report_iter_step 4 -allow_congestion -verbose
 export SKIP_INCREMENTAL_REPAIR = 1
+
+# Timing ECO on the routed database (flow/top/eco.tcl), ahead of filler placement
+# Repair on the extracted wires, legalize what repair added or resized, route again.
+export PRE_FILLCELL_TCL = $(PROJECT_ROOT)/flow/top/eco.tcl
+export ECO_SETUP_SLACK_MARGIN ?= 10
+export ECO_HOLD_SLACK_MARGIN ?= 10
+export ECO_GLOBAL_ROUTE_ARGS = $(GLOBAL_ROUTE_ARGS)
+# Port registers more than this ahead of their mean clock arrival at SS get buffers on their
+# clock pin (limit 5% of the period, 47 ps; the flow's arrivals read about 5% above sign-off's,
+# which derates early clock paths). Register clock pins over this slew at SS get a buffer
+# among them (limit 60 ps at TT).
+export ECO_PORT_SKEW_PS ?= 35
+export ECO_CLOCK_SLEW_PS ?= 55

@@ -1,0 +1,162 @@
+# Timing ECO on the routed top, sourced ahead of filler placement (PRE_FILLCELL_TCL)
+#
+# The route stage leaves the misses that placement and global-route parasitics did not show:
+# run 20 at SS had setup -137 ps, hold -37 ps and 143 slew misses on the extracted wires.
+# This stage extracts the routed wires, repairs on them, legalizes only what repair added or
+# resized, and routes the design again from a new global route. Every signal wire is taken
+# off first: a detailed route over the kept wires in a new session laid a second route on
+# top of them (about 530,000 violations at 20% of its first pass on a copy of run 15).
+
+# The route stage clears the flow's slack margins and global-route arguments from the
+# environment, so config.mk hands them over under names of their own.
+foreach name {ECO_SETUP_SLACK_MARGIN ECO_HOLD_SLACK_MARGIN ECO_GLOBAL_ROUTE_ARGS ECO_PORT_SKEW_PS \
+  ECO_CLOCK_SLEW_PS RCX_RULES CORNERS FASTROUTE_TCL} {
+  if {![env_var_exists_and_non_empty $name]} {
+    utl::error FLW 970 "ECO: $name is not set"
+  }
+}
+
+set_propagated_clock [all_clocks]
+
+# One extraction (the kit has one set of rules), read for each corner: read once without
+# -corner, the fast corner's hold came out a few ps off.
+define_process_corner -ext_model_index 0 X
+proc ::eco_extract {tag} {
+  set spef $::env(OBJECTS_DIR)/5_3_eco_$tag.spef
+  extract_parasitics -ext_model_file $::env(RCX_RULES)
+  write_spef $spef
+  foreach corner $::env(CORNERS) {
+    read_spef -corner $corner $spef
+  }
+}
+
+proc ::eco_report {label} {
+  foreach corner $::env(CORNERS) {
+    set scene [sta::find_scene $corner]
+    utl::info FLW 971 [format "ECO %s, %s: setup worst %.1f ps, TNS %.1f ps; hold worst %.1f ps, TNS %.1f ps" \
+      $label $corner \
+      [expr {[sta::worst_slack_scene $scene max] * 1e12}] \
+      [expr {[sta::total_negative_slack_scene_cmd $scene max] * 1e12}] \
+      [expr {[sta::worst_slack_scene $scene min] * 1e12}] \
+      [expr {[sta::total_negative_slack_scene_cmd $scene min] * 1e12}]]
+  }
+  utl::info FLW 972 [format "ECO %s: %d setup and %d hold endpoints fail, %d slew and %d capacitance violations" \
+    $label [sta::endpoint_violation_count max] [sta::endpoint_violation_count min] \
+    [sta::max_slew_violation_count] [sta::max_capacitance_violation_count]]
+}
+
+proc ::eco_cells {} {
+  set cells {}
+  foreach inst [[ord::get_db_block] getInsts] {
+    dict set cells [$inst getName] [list [[$inst getMaster] getName] {*}[$inst getLocation]]
+  }
+  return $cells
+}
+
+::eco_extract before
+::eco_report before
+
+set cells_before [::eco_cells]
+set repair_start [clock seconds]
+
+# Clock fixes ahead of repair, so that repair sees the new clock arrivals
+source $::env(PROJECT_ROOT)/flow/top/eco_clock.tcl
+::eco_gate_enable_setup $::env(ECO_SETUP_SLACK_MARGIN)
+::eco_port_register_skew clk $::env(ECO_PORT_SKEW_PS) BUFx2_ASAP7_75t_L 4
+::eco_clock_sink_slew $::env(ECO_CLOCK_SLEW_PS) 20 BUFx8_ASAP7_75t_L
+::eco_report "after the clock fixes, estimated for new and changed nets"
+
+# Repair on the extracted wires
+source $::env(PROJECT_ROOT)/flow/common/repair_cells.tcl
+repair_design -verbose
+repair_timing -setup -setup_margin $::env(ECO_SETUP_SLACK_MARGIN) -repair_tns 100 -verbose
+repair_timing -hold -setup_margin $::env(ECO_SETUP_SLACK_MARGIN) \
+  -hold_margin $::env(ECO_HOLD_SLACK_MARGIN) -verbose
+utl::info FLW 974 "ECO: repair took [expr {[clock seconds] - $repair_start}] s"
+::eco_report "after repair, estimated for new and changed nets"
+
+# Legalize what repair added or resized; every other cell stays where it was routed.
+set cells_repaired [::eco_cells]
+set locked {}
+foreach inst [[ord::get_db_block] getInsts] {
+  set name [$inst getName]
+  if {[dict exists $cells_before $name] && [dict get $cells_before $name] eq [dict get $cells_repaired $name]
+      && [$inst getPlacementStatus] eq "PLACED"} {
+    $inst setPlacementStatus LOCKED
+    lappend locked $inst
+  }
+}
+detailed_placement
+foreach inst $locked {
+  $inst setPlacementStatus PLACED
+}
+check_placement -verbose
+global_connect
+
+set cells_after [::eco_cells]
+set added 0
+set resized 0
+set moved 0
+dict for {name cell} $cells_after {
+  if {![dict exists $cells_before $name]} {
+    incr added
+  } elseif {[lindex [dict get $cells_before $name] 0] ne [lindex $cell 0]} {
+    incr resized
+  } elseif {[dict get $cells_before $name] ne $cell} {
+    incr moved
+  }
+}
+set removed 0
+dict for {name cell} $cells_before {
+  if {![dict exists $cells_after $name]} {
+    incr removed
+  }
+}
+utl::info FLW 975 "ECO: $added cells added, $removed removed, $resized resized, $moved moved by legalizing"
+
+# Route again from the start
+set cleared 0
+foreach net [[ord::get_db_block] getNets] {
+  if {![$net isSpecial] && [$net getWire] ne "NULL"} {
+    odb::dbWire_destroy [$net getWire]
+    incr cleared
+  }
+}
+utl::info FLW 976 "ECO: wires of $cleared signal nets removed"
+
+source $::env(FASTROUTE_TCL)
+global_route {*}$::env(ECO_GLOBAL_ROUTE_ARGS)
+
+set route_args ""
+append_env_var route_args dbProcessNode -db_process_node 1
+append_env_var route_args OR_SEED -or_seed 1
+append_env_var route_args OR_K -or_k 1
+append_env_var route_args VIA_IN_PIN_MIN_LAYER -via_in_pin_bottom_layer 1
+append_env_var route_args VIA_IN_PIN_MAX_LAYER -via_in_pin_top_layer 1
+append_env_var route_args DISABLE_VIA_GEN -disable_via_gen 0
+append_env_var route_args REPAIR_PDN_VIA_LAYER -repair_pdn_vias 1
+append_env_var route_args DETAILED_ROUTE_END_ITERATION -droute_end_iter 1
+append route_args " -verbose 1 -drc_report_iter_step 5"
+set drc_report $::env(REPORTS_DIR)/5_3_eco_drc.rpt
+set route_start [clock seconds]
+detailed_route -output_drc $drc_report -output_maze $::env(RESULTS_DIR)/eco_maze.log {*}$route_args
+if {![design_is_routed]} {
+  utl::error FLW 977 "ECO: the design has unrouted nets after detailed route"
+}
+set markers 0
+if {[file exists $drc_report]} {
+  set report [open $drc_report]
+  foreach line [split [read $report] \n] {
+    if {[string match "violation type:*" $line]} {
+      incr markers
+    }
+  }
+  close $report
+}
+utl::info FLW 978 "ECO: detailed route took [expr {[clock seconds] - $route_start}] s, $markers violations left"
+if {$markers} {
+  utl::warn FLW 979 "ECO: $markers detailed-route violations remain, see $drc_report"
+}
+
+::eco_extract after
+::eco_report after

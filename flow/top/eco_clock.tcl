@@ -1,0 +1,247 @@
+# Clock fixes of the timing ECO (flow/top/eco.tcl), on extracted parasitics
+
+# Register clock pins, macros aside
+proc ::eco_register_clock_pins {} {
+  set pins {}
+  foreach pin [get_pins -quiet [all_registers -edge_triggered -clock_pins]] {
+    set inst [sta::sta_to_db_inst [get_cells -of_objects $pin]]
+    if {![[$inst getMaster] isBlock]} {
+      lappend pins $pin
+    }
+  }
+  return $pins
+}
+
+proc ::eco_pin_xy {pin} {
+  set inst [sta::sta_to_db_inst [get_cells -of_objects $pin]]
+  set box [$inst getBBox]
+  list [expr {([$box xMin] + [$box xMax]) / 2}] [expr {([$box yMin] + [$box yMax]) / 2}]
+}
+
+# Register clock pins at the end of long tree wires
+# The routed tree of run 20 had 110 register clock pins over the 60 ps clock slew limit at TT,
+# up to 290 ps, at the ends of tree wires of one to two hundred um (the wire's resistance,
+# not the driver, sets the slew: clkbuf_3_4_0_ring_clk gave 39 ps at its output and 290 ps
+# at u_ring_endpoint.access_wdata[3]). The registers past the limit on such a net take a new
+# buffer among them, one for each group within RADIUS um, which moves the long wire ahead of
+# a buffer input, where the limit does not apply.
+proc ::eco_clock_sink_slew {limit_ps radius_um cell} {
+  set radius [expr {int($radius_um * [[ord::get_db_block] getDbUnitsPerMicron])}]
+  set bad {}
+  foreach pin [::eco_register_clock_pins] {
+    set slew [get_property $pin slew_max]
+    if {$slew ne "" && $slew > $limit_ps} {
+      set net [get_full_name [get_nets -of_objects $pin]]
+      dict lappend bad $net $pin
+    }
+  }
+  set inserted 0
+  set moved 0
+  set index 0
+  dict for {net pins} $bad {
+    set pool {}
+    foreach pin $pins {
+      lappend pool [list $pin {*}[::eco_pin_xy $pin] [get_property $pin slew_max]]
+    }
+    # Worst first: each group forms round the worst pin left.
+    set pool [lsort -real -decreasing -index 3 $pool]
+    while {[llength $pool]} {
+      lassign [lindex $pool 0] seed sx sy
+      set group {}
+      set rest {}
+      foreach entry $pool {
+        lassign $entry pin x y
+        if {abs($x - $sx) + abs($y - $sy) <= $radius} {
+          lappend group $entry
+        } else {
+          lappend rest $entry
+        }
+      }
+      set pool $rest
+      set cx 0
+      set cy 0
+      set loads {}
+      foreach entry $group {
+        lassign $entry pin x y
+        incr cx $x
+        incr cy $y
+        lappend loads [get_full_name $pin]
+      }
+      set n [llength $group]
+      set dbu [[ord::get_db_block] getDbUnitsPerMicron]
+      set location [list [expr {double($cx) / $n / $dbu}] [expr {double($cy) / $n / $dbu}]]
+      insert_buffer -buffer_cell $cell -net $net -load_pins $loads -location $location \
+        -buffer_name eco_clkslew_$index -net_name eco_clkslew_net_$index
+      incr index
+      incr inserted
+      incr moved $n
+    }
+  }
+  utl::info FLW 981 "ECO: $inserted clock buffers put among $moved register clock pins over $limit_ps ps on [dict size $bad] tree nets"
+  return $inserted
+}
+
+# Port registers clocked early
+# At every corner the registers on port paths stand within 5% of the period of their mean
+# clock arrival. Run 20 had two over at SS, the worst control_rst_n, 97 ps ahead of the mean.
+# A register more than LIMIT ps ahead gets buffers on its own clock pin, one at a time, until
+# it is within LIMIT. A late register is left: nothing takes delay out of a tree here.
+proc ::eco_port_register_skew {clock limit_ps cell max_buffers} {
+  # Registers that a port reaches through logic, or that reach a port
+  set registers {}
+  foreach pin [::eco_register_clock_pins] {
+    dict set registers [[sta::sta_to_db_inst [get_cells -of_objects $pin]] getName] 1
+  }
+  set regs {}
+  foreach direction {INPUT OUTPUT} {
+    set nets {}
+    foreach bterm [[ord::get_db_block] getBTerms] {
+      # Scan ports are held or unused in the functional mode.
+      if {[$bterm getIoType] eq $direction && [$bterm getSigType] eq "SIGNAL"
+          && ![string match scan_* [$bterm getName]]} {
+        lappend nets [$bterm getNet]
+      }
+    }
+    set seen {}
+    while {[llength $nets]} {
+      set next {}
+      foreach net $nets {
+        if {$net eq "NULL" || [dict exists $seen [$net getName]]} {
+          continue
+        }
+        dict set seen [$net getName] 1
+        foreach iterm [$net getITerms] {
+          set inst [$iterm getInst]
+          set toward [expr {$direction eq "INPUT" ? [$iterm isInputSignal] : [$iterm isOutputSignal]}]
+          # Clock gates end the walk: past them lie clock nets, not port paths.
+          if {!$toward || [[$inst getMaster] isBlock] || [string match ICG* [[$inst getMaster] getName]]} {
+            continue
+          }
+          if {[dict exists $registers [$inst getName]]} {
+            # reached at its data input (or its output, walking back from an output port)
+            if {$direction eq "OUTPUT" || [[$iterm getMTerm] getName] eq "D"} {
+              dict set regs [$inst getName] 1
+            }
+            continue
+          }
+          foreach other [$inst getITerms] {
+            set onward [expr {$direction eq "INPUT" ? [$other isOutputSignal] : [$other isInputSignal]}]
+            if {$onward && [$other getNet] ne "NULL" && ![[$other getNet] isSpecial]} {
+              lappend next [$other getNet]
+            }
+          }
+        }
+      }
+      set nets $next
+    }
+  }
+  set clock_pins {}
+  foreach pin [::eco_register_clock_pins] {
+    set cell_name [[sta::sta_to_db_inst [get_cells -of_objects $pin]] getName]
+    if {[dict exists $regs $cell_name]} {
+      set clocks [get_property $pin clocks]
+      if {[llength $clocks] == 1 && [get_full_name $clocks] eq $clock} {
+        lappend clock_pins $pin
+      }
+    }
+  }
+  if {![llength $clock_pins]} {
+    utl::error FLW 982 "ECO: no port registers found on $clock"
+  }
+  set sum 0.0
+  foreach pin $clock_pins {
+    set sum [expr {$sum + [get_property $pin arrival_max_rise]}]
+  }
+  set mean [expr {$sum / [llength $clock_pins]}]
+  set added 0
+  set fixed 0
+  set index 0
+  foreach pin $clock_pins {
+    set arrival [get_property $pin arrival_max_rise]
+    if {$mean - $arrival <= $limit_ps} {
+      continue
+    }
+    set start $arrival
+    set count 0
+    while {$mean - $arrival > $limit_ps && $count < $max_buffers} {
+      set net [get_full_name [get_nets -of_objects $pin]]
+      insert_buffer -buffer_cell $cell -net $net -load_pins [list [get_full_name $pin]] \
+        -location [lmap v [::eco_pin_xy $pin] {expr {double($v) / [[ord::get_db_block] getDbUnitsPerMicron]}}] \
+        -buffer_name eco_portskew_$index -net_name eco_portskew_net_$index
+      incr index
+      incr count
+      incr added
+      set arrival [get_property $pin arrival_max_rise]
+    }
+    incr fixed
+    utl::info FLW 983 [format "ECO: %s clock %.1f -> %.1f ps against a mean of %.1f ps (%d buffers)" \
+      [get_full_name $pin] $start $arrival $mean $count]
+  }
+  utl::info FLW 984 [format "ECO: %d port registers of %s, mean arrival %.1f ps; %d moved by %d buffers" \
+    [llength $clock_pins] $clock $mean $fixed $added]
+}
+
+# Clock gates whose enable misses setup
+# An enable that comes from an input port has the port's budget from the registers' mean
+# clock arrival, while its gate is clocked about 400 ps ahead of that mean. Run 20 had
+# u_issue_gate at -35 ps and u_result_gate at -42 ps at SS. The branch balance put chains of
+# delay buffers right after some gates' outputs; the first K of such a chain move ahead of the
+# gate's clock pin, which clocks the gate K buffers later and leaves its registers where they
+# were. K is the fewest that give the margin, at about 24 ps a buffer.
+proc ::eco_gate_enable_setup {margin_ps} {
+  set moved 0
+  set gates 0
+  foreach enable [get_pins -hierarchical */ENA] {
+    set inst [[sta::sta_to_db_pin $enable] getInst]
+    if {![string match ICG* [[$inst getMaster] getName]]} {
+      continue
+    }
+    set slack [get_property $enable slack_max]
+    if {$slack eq "" || $slack >= $margin_ps} {
+      continue
+    }
+    # the chain of delay buffers at the gate's output
+    set chain {}
+    set net [[$inst findITerm GCLK] getNet]
+    while {1} {
+      set loads {}
+      foreach iterm [$net getITerms] {
+        if {[$iterm isInputSignal]} {
+          lappend loads $iterm
+        }
+      }
+      if {[llength $loads] != 1 || ![string match clkdelay_* [[[lindex $loads 0] getInst] getName]]} {
+        break
+      }
+      set buffer [[lindex $loads 0] getInst]
+      lappend chain $buffer
+      set net [[$buffer findITerm Y] getNet]
+    }
+    set count [expr {min([llength $chain], int(ceil(($margin_ps - $slack) / 24.0)))}]
+    if {$count == 0} {
+      utl::warn FLW 985 [format "ECO: %s enable at %.1f ps has no delay buffers to move" [$inst getName] $slack]
+      continue
+    }
+    set first [lindex $chain 0]
+    set last [lindex $chain [expr {$count - 1}]]
+    set clock_net [[$inst findITerm CLK] getNet]
+    set gated_net [[$inst findITerm GCLK] getNet]
+    set last_net [[$last findITerm Y] getNet]
+    [$first findITerm A] disconnect
+    foreach iterm [$last_net getITerms] {
+      if {[$iterm isInputSignal]} {
+        $iterm disconnect
+        $iterm connect $gated_net
+      }
+    }
+    [$inst findITerm CLK] disconnect
+    [$inst findITerm CLK] connect $last_net
+    [$first findITerm A] connect $clock_net
+    set after [get_property $enable slack_max]
+    utl::info FLW 986 [format "ECO: %s enable %.1f -> %.1f ps with %d of %d delay buffers ahead of its clock" \
+      [$inst getName] $slack $after $count [llength $chain]]
+    incr gates
+    incr moved $count
+  }
+  utl::info FLW 987 "ECO: $moved delay buffers moved ahead of $gates clock gates"
+}
