@@ -62,6 +62,7 @@ set repair_start [clock seconds]
 # Clock fixes ahead of repair, so that repair sees the new clock arrivals
 source $::env(PROJECT_ROOT)/flow/top/eco_clock.tcl
 ::eco_gate_enable_setup $::env(ECO_SETUP_SLACK_MARGIN)
+::eco_tile_rebalance 10
 ::eco_port_register_skew clk $::env(ECO_PORT_SKEW_PS) BUFx2_ASAP7_75t_L 4
 ::eco_clock_sink_slew $::env(ECO_CLOCK_SLEW_PS) 20 BUFx8_ASAP7_75t_L
 ::eco_report "after the clock fixes, estimated for new and changed nets"
@@ -72,6 +73,8 @@ repair_design -verbose
 repair_timing -setup -setup_margin $::env(ECO_SETUP_SLACK_MARGIN) -repair_tns 100 -verbose
 repair_timing -hold -setup_margin $::env(ECO_SETUP_SLACK_MARGIN) \
   -hold_margin $::env(ECO_HOLD_SLACK_MARGIN) -verbose
+# Slew and capacitance once more, on the nets that hold repair made or lengthened
+repair_design -verbose
 utl::info FLW 974 "ECO: repair took [expr {[clock seconds] - $repair_start}] s"
 ::eco_report "after repair, estimated for new and changed nets"
 
