@@ -787,6 +787,46 @@ between tiles::
 The tile's hold repair then puts the margin inside, and all eight copies carry
 it. The delay cells cost about 25 um2 a tile, under 1% of its cell area.
 
+Timing ECO on the routed top
+----------------------------
+
+Placement and global-route parasitics leave misses that only the routed wires
+show: top run 20, extracted at SS, had setup -136.9 ps, hold -12.5 ps (-34.9 ps
+at FF), 143 slew misses, 110 register clock pins over the 60 ps clock slew
+limit and two port registers clocked about 100 ps ahead of the port registers'
+mean. The top's flow therefore ends with an ECO on the routed database
+(``flow/top/eco.tcl``, ahead of filler placement). It extracts the wires, reads
+them at both corners, and in this order:
+
+#. moves delay buffers from below a clock gate whose enable misses setup to
+   ahead of its clock pin, the fewest that give 10 ps at about 24 ps each. The
+   gate is then clocked later and its registers stay where they were. An enable
+   from an input port has the port's budget counted from the registers' mean
+   arrival, while its gate is clocked some 400 ps before that mean
+   (``u_issue_gate`` at -34.7 ps on run 20);
+#. balances the tile clock pins again, with BUFx2 cells at the head of each
+   early tile's delay chain until it is within 10 ps of the latest;
+#. puts BUFx2 cells ahead of the clock pin of each port register more than
+   35 ps ahead of the port registers' mean (the limit is 47 ps; on run 20 the
+   flow's arrivals read about 6% above sign-off's, 546 against 515 ps at
+   ``control_rst_n``);
+#. puts a BUFx8 among the register clock pins over 55 ps of slew at SS, one for
+   each group within 20 um, so that the tree wire's resistance, which sets
+   that slew, ends at a buffer input;
+#. repairs slew, setup (10 ps margin) and hold (10 ps margin), and slew once
+   more after hold;
+#. legalizes only the new and resized cells, takes the wires off the nets whose
+   pins changed or moved, and routes those again: the global router in its
+   incremental mode, from the guides that the route stage left in the
+   database, and then the detailed router, which keeps every other wire.
+
+Two other ways failed. A full global route ahead of the detailed router made
+that router lay a second route over the kept wires (about 530,000 violations at
+20% of its first pass, on a copy of top run 15). Taking every wire off and
+routing anew (top run 24) routed every tree net anew too: the tile clock pins
+spread again, from 452.9 to 528.4 ps, and setup came out at -167.6 ps and hold
+at -73.9/-122.0 ps at SS/FF, against +8.1 and +10 ps estimated after repair.
+
 Power
 -----
 

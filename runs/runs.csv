@@ -49,3 +49,4 @@ top_r19,top,grt,-0.085,,,,,,repair on global-route parasitics: setup -303 to -85
 top_r20,top,grt,,,,292,,,tiles balanced again on global-route parasitics: pins 506-523 ps
 top_r20,top,route,,,,,0,,detailed route clean in 65 min on 8 threads; GDS written
 top_r20,top,signoff,-0.137,,-0.037,,0,,SIGNOFF OPEN: slack clocks electrical ir open; skew 249 ps insertion 790 ps neighbouring tiles 52 ps (routed)
+top_r24,top,eco,-0.1676,-7.024,-0.122,355,0,,ECO with every wire taken off and routed anew from run 20; estimate after repair +8.1/+10 ps; stage's own extraction after the new route; not in the flow

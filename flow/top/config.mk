@@ -117,14 +117,19 @@ export GLOBAL_ROUTE_ARGS = -congestion_iterations 12 -congestion_report_iter_ste
 export SKIP_INCREMENTAL_REPAIR = 1
 
 # Timing ECO on the routed database (flow/top/eco.tcl), ahead of filler placement
-# Repair on the extracted wires, legalize what repair added or resized, route again.
+# Repair on the extracted wires, legalize what repair added or resized, route again. Off by
+# default: on run 20's route (top run 24) its estimate after repair was setup +8.1 ps and
+# hold +10 ps, but the new route came out at setup -167.6 ps, hold -73.9/-122.0 ps at SS/FF
+# and 184 slew misses, worse than run 20, since every net, the clock tree's too, routed anew.
+export TOP_ECO ?= 0
+ifeq ($(TOP_ECO),1)
 export PRE_FILLCELL_TCL = $(PROJECT_ROOT)/flow/top/eco.tcl
+endif
 export ECO_SETUP_SLACK_MARGIN ?= 10
 export ECO_HOLD_SLACK_MARGIN ?= 10
-export ECO_GLOBAL_ROUTE_ARGS = $(GLOBAL_ROUTE_ARGS)
 # Port registers more than this ahead of their mean clock arrival at SS get buffers on their
-# clock pin (limit 5% of the period, 47 ps; the flow's arrivals read about 5% above sign-off's,
-# which derates early clock paths). Register clock pins over this slew at SS get a buffer
+# clock pin (limit 5% of the period, 47 ps; on run 20 the flow's arrivals read about 6% above
+# sign-off's, 546 against 515 ps at control_rst_n). Register clock pins over this slew at SS get a buffer
 # among them (limit 60 ps at TT).
 export ECO_PORT_SKEW_PS ?= 35
 export ECO_CLOCK_SLEW_PS ?= 55

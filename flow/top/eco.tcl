@@ -2,15 +2,19 @@
 #
 # The route stage leaves the misses that placement and global-route parasitics did not show:
 # run 20 at SS had setup -137 ps, hold -37 ps and 143 slew misses on the extracted wires.
-# This stage extracts the routed wires, repairs on them, legalizes only what repair added or
-# resized, and routes the design again from a new global route. Every signal wire is taken
-# off first: a detailed route over the kept wires in a new session laid a second route on
-# top of them (about 530,000 violations at 20% of its first pass on a copy of run 15).
+# This stage extracts the routed wires, fixes the clock tree and repairs on them, legalizes
+# only what it added or resized, and routes again only the nets whose pins changed or moved.
+# The global router runs in its incremental mode from the guides that the route stage left
+# in the database, so that the detailed router keeps every other wire. Two ways failed:
+# a full global route ahead of the detailed router (the router laid a second route over the
+# kept wires, about 530,000 violations at 20% of its first pass on a copy of run 15), and
+# taking every wire off and routing anew (top run 24: the estimate after repair was setup
+# +8.1 ps and hold +10 ps, the new route setup -167.6 ps and hold -73.9/-122.0 ps at SS/FF).
 
-# The route stage clears the flow's slack margins and global-route arguments from the
-# environment, so config.mk hands them over under names of their own.
-foreach name {ECO_SETUP_SLACK_MARGIN ECO_HOLD_SLACK_MARGIN ECO_GLOBAL_ROUTE_ARGS ECO_PORT_SKEW_PS \
-  ECO_CLOCK_SLEW_PS RCX_RULES CORNERS FASTROUTE_TCL} {
+# The route stage clears the flow's slack margins from the environment, so config.mk hands
+# them over under names of their own.
+foreach name {ECO_SETUP_SLACK_MARGIN ECO_HOLD_SLACK_MARGIN ECO_PORT_SKEW_PS ECO_CLOCK_SLEW_PS \
+  RCX_RULES CORNERS FASTROUTE_TCL} {
   if {![env_var_exists_and_non_empty $name]} {
     utl::error FLW 970 "ECO: $name is not set"
   }
@@ -53,11 +57,35 @@ proc ::eco_cells {} {
   return $cells
 }
 
+# The pins of each signal net
+proc ::eco_nets {} {
+  set nets {}
+  foreach net [[ord::get_db_block] getNets] {
+    if {[$net isSpecial]} {
+      continue
+    }
+    set terms {}
+    foreach iterm [$net getITerms] {
+      lappend terms [$iterm getId]
+    }
+    foreach bterm [$net getBTerms] {
+      lappend terms b[$bterm getId]
+    }
+    dict set nets [$net getName] [lsort $terms]
+  }
+  return $nets
+}
+
 ::eco_extract before
 ::eco_report before
 
 set cells_before [::eco_cells]
+set nets_before [::eco_nets]
 set repair_start [clock seconds]
+
+# The route stage's guides stay in the database; the incremental mode starts from them.
+source $::env(FASTROUTE_TCL)
+global_route -start_incremental -allow_congestion
 
 # Clock fixes ahead of repair, so that repair sees the new clock arrivals
 source $::env(PROJECT_ROOT)/flow/top/eco_clock.tcl
@@ -97,9 +125,11 @@ check_placement -verbose
 global_connect
 
 set cells_after [::eco_cells]
+set nets_after [::eco_nets]
 set added 0
 set resized 0
 set moved 0
+set changed {}
 dict for {name cell} $cells_after {
   if {![dict exists $cells_before $name]} {
     incr added
@@ -107,6 +137,14 @@ dict for {name cell} $cells_after {
     incr resized
   } elseif {[dict get $cells_before $name] ne $cell} {
     incr moved
+  } else {
+    continue
+  }
+  foreach iterm [[[ord::get_db_block] findInst $name] getITerms] {
+    set net [$iterm getNet]
+    if {$net ne "NULL" && ![$net isSpecial]} {
+      dict set changed [$net getName] 1
+    }
   }
 }
 set removed 0
@@ -115,20 +153,35 @@ dict for {name cell} $cells_before {
     incr removed
   }
 }
+dict for {name terms} $nets_after {
+  if {![dict exists $nets_before $name] || [dict get $nets_before $name] ne $terms} {
+    dict set changed $name 1
+  }
+}
 utl::info FLW 975 "ECO: $added cells added, $removed removed, $resized resized, $moved moved by legalizing"
 
-# Route again from the start
+# Route again only what changed
 set cleared 0
-foreach net [[ord::get_db_block] getNets] {
-  if {![$net isSpecial] && [$net getWire] ne "NULL"} {
+foreach name [dict keys $changed] {
+  set net [[ord::get_db_block] findNet $name]
+  if {$net ne "NULL" && [$net getWire] ne "NULL"} {
     odb::dbWire_destroy [$net getWire]
     incr cleared
   }
 }
-utl::info FLW 976 "ECO: wires of $cleared signal nets removed"
-
-source $::env(FASTROUTE_TCL)
-global_route {*}$::env(ECO_GLOBAL_ROUTE_ARGS)
+utl::info FLW 976 "ECO: [dict size $changed] nets changed, $cleared of them lose their wires"
+global_route -end_incremental -allow_congestion
+set unguided 0
+foreach name [dict keys $changed] {
+  set net [[ord::get_db_block] findNet $name]
+  if {$net ne "NULL" && [llength [$net getITerms]] + [llength [$net getBTerms]] > 1
+      && ![llength [$net getGuides]]} {
+    incr unguided
+  }
+}
+if {$unguided} {
+  utl::error FLW 980 "ECO: $unguided changed nets have no route guides"
+}
 
 set route_args ""
 append_env_var route_args dbProcessNode -db_process_node 1
