@@ -22,16 +22,35 @@ foreach name {ECO_SETUP_SLACK_MARGIN ECO_HOLD_SLACK_MARGIN ECO_PORT_SKEW_PS ECO_
 
 set_propagated_clock [all_clocks]
 
-# One extraction (the kit has one set of rules), read for each corner: read once without
-# -corner, the fast corner's hold came out a few ps off.
-define_process_corner -ext_model_index 0 X
+# Extraction in a session of its own
+# extract_parasitics changes the database's wires (it drops the detailed router's patches),
+# and the detailed router of this stage then stood at about 500,000 violations at 20% of its
+# first pass (top run 25); without it, a trial on run 20 stood at 9. So the database is
+# written, another openroad loads it as the flow does and extracts it, and this session
+# reads the SPEF, once for each corner (the kit has one set of rules; read once without
+# -corner, the fast corner's hold came out a few ps off).
 proc ::eco_extract {tag} {
+  set db $::env(RESULTS_DIR)/5_3_eco_$tag.odb
   set spef $::env(OBJECTS_DIR)/5_3_eco_$tag.spef
-  extract_parasitics -ext_model_file $::env(RCX_RULES)
-  write_spef $spef
+  set script $::env(OBJECTS_DIR)/5_3_eco_extract.tcl
+  write_db $db
+  set file [open $script w]
+  puts $file [list source $::env(SCRIPTS_DIR)/load.tcl]
+  puts $file [list load_design [file tail $db] 5_1_grt.sdc]
+  puts $file [list define_process_corner -ext_model_index 0 X]
+  puts $file [list extract_parasitics -ext_model_file $::env(RCX_RULES)]
+  puts $file [list write_spef $spef]
+  close $file
+  file delete -force $spef
+  exec $::env(OPENROAD_EXE) -exit -no_splash -threads $::env(NUM_CORES) $script \
+    > $::env(LOG_DIR)/5_3_eco_extract_$tag.log 2>@1
+  if {![file exists $spef]} {
+    utl::error FLW 994 "ECO: extraction wrote no $spef"
+  }
   foreach corner $::env(CORNERS) {
     read_spef -corner $corner $spef
   }
+  file delete $db
 }
 
 proc ::eco_report {label} {
