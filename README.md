@@ -13,17 +13,21 @@ everything seen at the ports in [doc/interface.rst](doc/interface.rst).
 ![Routed tile, 108 x 54 um](runs/tile_r4_final.png)
 
 **Status: not signed off.** Both levels are built at full size. The tile
-(above) is routed and its own `signoff run` gives SIGNOFF PASS, again on a
-rebuild from the committed files (tile run 4, figures in runs/signoff.csv).
-The top is routed to GDS by the committed flow (top run 20, detailed route
-clean), and its full `signoff run` gives SIGNOFF OPEN: 25 checks pass, DRC
-among them, and slack (setup -137 ps, hold -37 ps at SS), clocks, electrical
-and IR drop are open, each a row of [signoff/pending](signoff/pending). The
-flow balances and repairs the top's own clock tree on placement parasitics,
-and routed it spreads its registers over 249 ps. `make signoff` has not yet
-run to its end: the one attempt rebuilt the tile and passed its checks, then
-its top's detailed route was killed by the system (signal 9, at 17 GB) while
-two other routes shared the machine.
+(above) is routed and its own `signoff run` gives SIGNOFF PASS (tile run 4,
+figures in runs/signoff.csv). `make signoff` has run to its end from a clean
+checkout of commit 481b87d ([runs/make_signoff_1.rst](runs/make_signoff_1.rst),
+3 h 51 min): it rebuilt both levels to GDS, the tile passed `signoff` and its
+own checks, and the top gave SIGNOFF OPEN with top run 20's figures to the last
+digit: 25 checks pass, DRC among them, and slack (setup -137 ps, hold -37 ps at
+SS), clocks, electrical and IR drop are open, each a row of
+[signoff/pending](signoff/pending). Four own checks fail (top hold buffer area,
+flat timing at both corners, clock skew and insertion), each a pending row too.
+
+The top's flow has a timing ECO on the routed database (`flow/top/eco.tcl`,
+described in the specification's "Timing ECO on the routed top"). It is off by
+default (`TOP_ECO=1` turns it on): its first form, which routed the whole design
+again, made timing worse (top run 24), and its present form, which routes only
+the changed nets, has not yet been judged by `signoff` (top run 26).
 
 **RTL freeze.** The RTL is frozen from commit f1d1ff5 on. Later changes need a
 reason from a report, a review or a failing test. At the freeze:
@@ -114,7 +118,9 @@ check prints one verdict line and was seen failing on a bad input in
 tests/cases/.
 
 The detailed router holds about 17 GB on the top at 8 threads, so `make signoff`
-should not share the machine with another route.
+should not share the machine with more than one other route. From a clean
+checkout it took 3 h 51 min at 8 threads (runs/make_signoff_1.rst); it ends
+with an error while any own check fails.
 
 Stages have their own targets (`make tile-synth`, `tile-place`, `tile-cts`,
 `tile-route`, `tile-final`, `tile-abstract`, `top-synth`, `top-place`,
