@@ -826,6 +826,17 @@ that router lay a second route over the kept wires (about 530,000 violations at
 routing anew (top run 24) routed every tree net anew too: the tile clock pins
 spread again, from 452.9 to 528.4 ps, and setup came out at -167.6 ps and hold
 at -73.9/-122.0 ps at SS/FF, against +8.1 and +10 ps estimated after repair.
+Extraction runs in a second openroad on a written copy of the database, since
+``extract_parasitics`` changes the database's wires: run in the stage's own
+session, it left the detailed router at about 500,000 violations at 20% of its
+first pass (top run 25).
+
+The present form (top run 26) kept the old wires, but is not yet fit for the
+flow, which leaves it off: one router violation stayed, a new scan net routed
+far longer than its 21 um span (-1,148 ps in the flow's constraints), hold came
+out at -74.5/-87.1 ps at SS/FF, and the tile step overshot, since it measured
+each added cell on nets without parasitics (10 to 15 ps against about 25 ps
+routed), so that neighbouring tiles came out 148 ps apart.
 
 Power
 -----

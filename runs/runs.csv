@@ -50,3 +50,5 @@ top_r20,top,grt,,,,292,,,tiles balanced again on global-route parasitics: pins 5
 top_r20,top,route,,,,,0,,detailed route clean in 65 min on 8 threads; GDS written
 top_r20,top,signoff,-0.137,,-0.037,,0,,SIGNOFF OPEN: slack clocks electrical ir open; skew 249 ps insertion 790 ps neighbouring tiles 52 ps (routed)
 top_r24,top,eco,-0.1676,-7.024,-0.122,355,0,,ECO with every wire taken off and routed anew from run 20; estimate after repair +8.1/+10 ps; stage's own extraction after the new route; not in the flow
+top_r25,top,eco,,,,,,,incremental ECO route with extraction in the stage's session: 500128 violations at 20% of the first pass; stopped
+top_r26,top,eco,-1.1483,-4.539,-0.0871,,1,,incremental ECO route; extraction in a second session; stage's own extraction; 1 router violation left; skew 286 ps; tiles 148 ps apart; hold buffers 16.66%

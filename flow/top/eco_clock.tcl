@@ -268,7 +268,10 @@ proc ::eco_driver {net} {
 # tile registers spread from 654 to 733 ps (u_tile_r1_c1 earliest). Each tile whose pin is
 # more than TOLERANCE ps ahead of the latest gets BUFx2 cells at the head of its delay chain,
 # at its driver, one at a time (10 to 25 ps each), eight at most. On run 20's extracted wires
-# this took the pins from 416.8-492.3 ps to 480.2-496.7 ps with 19 cells.
+# this took the pins from 416.8-492.3 ps to 480.2-496.7 ps with 19 cells, as estimated.
+# Known miss (top run 26): each added cell is measured on nets that have no parasitics yet,
+# at 10 to 15 ps, while routed it gives about 25 ps; the tiles that took six and seven cells
+# came out 90 and 148 ps later than their neighbours.
 proc ::eco_tile_rebalance {tolerance_ps} {
   set block [ord::get_db_block]
   set master [[ord::get_db] findMaster BUFx2_ASAP7_75t_L]

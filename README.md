@@ -27,7 +27,9 @@ The top's flow has a timing ECO on the routed database (`flow/top/eco.tcl`,
 described in the specification's "Timing ECO on the routed top"). It is off by
 default (`TOP_ECO=1` turns it on): its first form, which routed the whole design
 again, made timing worse (top run 24), and its present form, which routes only
-the changed nets, has not yet been judged by `signoff` (top run 26).
+the changed nets, kept the old wires but left one router violation, a -1.1 ns
+scan path over a detoured new net, hold -74.5/-87.1 ps at SS/FF and tile clock
+pins up to 148 ps apart (top run 26, the stage's own extraction and own checks).
 
 **RTL freeze.** The RTL is frozen from commit f1d1ff5 on. Later changes need a
 reason from a report, a review or a failing test. At the freeze:
