@@ -70,5 +70,9 @@ Own checks on the routed SPEF of the finish stage:
   ``u_tile_r1_c1`` six (757.1 ps). The loop measured each added cell at 10 to 15 ps, on
   nets that had no parasitics yet; routed, each gives about 25 ps.
 - ``check-cell-mix``: hold buffers 16.66% of the top's cell area (run 20: 11.65%).
+- ``check-flat-timing`` at SS: setup -207.5 ps (TNS -1,735.9 ps; run 20: -136.9 and
+  -18,646.6 ps), hold -74.5 ps; tile to tile setup +362.8 ps, hold +62.4 ps.
+- ``check-flat-timing`` at FF: setup +192.7 ps, hold -87.1 ps (TNS -13,226.6 ps); tile to
+  tile hold -15.7 ps (run 20: +23.9 ps), from the tiles' new skew.
 
 The ECO therefore stays off by default.
