@@ -75,4 +75,25 @@ Own checks on the routed SPEF of the finish stage:
 - ``check-flat-timing`` at FF: setup +192.7 ps, hold -87.1 ps (TNS -13,226.6 ps); tile to
   tile hold -15.7 ps (run 20: +23.9 ps), from the tiles' new skew.
 
-The ECO therefore stays off by default.
+``signoff run signoff/mta_top.toml --out build/signoff_r26`` with ``build/top`` pointing at
+run 26 (not recorded): ``SIGNOFF FAIL``, 24 passed; ``routing`` fails on the one M4 marker,
+``record`` on the changed figures, and slack, clocks, electrical and ir are open:
+
+=============================== ========================== ==========================
+Figure                          Run 20                     Run 26
+=============================== ========================== ==========================
+Setup at SS                     -137 ps, 409 endpoints     -445 ps, 29 endpoints
+                                                           (scan_entry_q[4] into
+                                                           u_tile_r0_c1/scan_in[0])
+Hold at SS / FF                 -37 / -35 ps               -74 / -87 ps (145 / 398)
+Slew, pins over 320 ps at SS    143                        167 (worst 3.4 ns at
+                                                           hold17756/A), 3 over
+                                                           capacitance
+Port skew at SS                 97 ps, 2 registers over    49.4 ps, 3 over (limit 47)
+Clock slew at TT                290 ps, 110 pins over      passes
+IR drop VDD / VSS               4.06% / 8.59%              4.06% / 8.74%
+Cell area                       4,331.8 um2                4,613.5 um2
+=============================== ========================== ==========================
+
+The clock slew fix holds and the port-skew fix nearly does; the new nets' routes and the
+tile step's overshoot undo the rest. The ECO therefore stays off by default.
