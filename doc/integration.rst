@@ -67,8 +67,8 @@ Power
 ~~~~~
 
 The block is fed on M9 at the cluster grid's points. The block's static IR
-limit of 3% per rail is counted from those feed points (0.5% inside the tiles
-and 2.5% in the top's grid), so the cluster's own drop down to M9 comes on top
+limit of 3% per rail is counted from those feed points (0.25% inside the tiles
+and 2.75% in the top's grid), so the cluster's own drop down to M9 comes on top
 of it.
 
 =================================== ====================
@@ -164,7 +164,7 @@ Setup slack, func, SS                0 or more             to be measured
 Hold slack, func, SS and FF          0 or more             to be measured
 Clock skew, all registers            at most 100 ps        to be measured
 Insertion delay                      at most 595 ps        to be measured
-Static IR drop, tile / top           0.5% / 2.5%           to be measured
+Static IR drop, tile / top           0.25% / 2.75%         to be measured
 Utilization, tile / top              58% / 52%             to be measured
 Hold buffer area, tile / top         under 8%              to be measured
 SLVT share of cells                  at most 25%           to be measured

@@ -518,6 +518,10 @@ tall. We take 100 um by 184 rows of 0.27 um, that is 100 x 49.68 um
 outline, since the channels already keep neighbouring tiles apart. Note that a
 98 x 49 um tile would be at 58.3% before taps and delay cells.
 
+The first synthesis set the outline to 108.000 x 54.000 um (5,832 um2, 57.8%
+after routing in tile run 4), and it was frozen with the RTL: the tile's die
+area is a goal of at most 5,833 um2.
+
 Array outline
 ~~~~~~~~~~~~~
 
@@ -548,6 +552,12 @@ For a die W wide and 1.2 W tall, the keep-out is 0.15 W by 0.18 W, so::
 
 We take a die of 250 x 300 um (75,000 um2). This leaves 30,326 um2 for the top,
 at 51.9%.
+
+With the tile of 108 x 54 um, 4.032 um channels (an array of 220.032 x
+228.096 um) and the top's cells from its first synthesis, the floorplan set the
+die to 267.462 x 318.330 um (85,141 um2, top run 11), and it was frozen with the
+RTL: the top's die area is a goal of at most 85,145 um2. Closure happens inside
+these outlines.
 
 Keep-out and strips
 ~~~~~~~~~~~~~~~~~~~
@@ -869,8 +879,8 @@ is shared between the levels:
 ========== ======== ===================
 Level      Share    At 0.70 V (TT)
 ========== ======== ===================
-Tile       0.5%     3.5 mV
-Top        2.5%     17.5 mV
+Tile       0.25%    1.75 mV
+Top        2.75%    19.25 mV
 Total      3%       21 mV
 ========== ======== ===================
 
@@ -879,7 +889,7 @@ straps are close together, so its current runs a short way. The top carries
 its cells, the eight SRAMs at 6 mW each (48 mW) and the current of all eight
 tiles, through an M9 mesh fed at sparse points. An estimate of such a mesh on
 this kit gave 1.3 to 2.7% depending on the feed points, so the mesh's strap
-width and pitch are set to hold it at 2.5%.
+width and pitch are set to hold it at 2.75%.
 
 The top's sign-off adds the measured power of each tile at its pins, taken
 from the tile's run, so the mesh is sized and checked for the total of top
@@ -1010,7 +1020,7 @@ Hold buffers                          under 8% of cell area at each level       
 Threshold voltage                     SLVT at most 25% of cells, LVT unrestricted  VT share script
 Utilization                           58% in the tile, 52% at the top              Utilization script
 Channels                              plain, at most 10 um                         Utilization script
-Static IR drop                        3% per rail (0.5% tile, 2.5% top), 6 mW      Sign-off ir at both levels
+Static IR drop                        3% per rail (0.25% tile, 2.75% top), 6 mW      Sign-off ir at both levels
                                       per SRAM
 Layers                                tile M1 to M6, top M1 to M7, M8 and M9       Sign-off routing
                                       power

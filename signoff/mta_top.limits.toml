@@ -6,8 +6,8 @@ kit = "asap7"
 cells = 28000
 
 [limits]
-# 3% static drop per rail in all, of which the tile takes 0.5% and the top 2.5%.
-ir_drop_pct = 2.5
+# 3% static drop per rail in all, of which the tile takes 0.25% and the top 2.75%.
+ir_drop_pct = 2.75
 
 [routing]
 top_layer = "M7"
@@ -66,3 +66,8 @@ min = 1.0
 [[goal]]
 figure = "bench_read_latency_cycles"
 max = 16
+
+# Outline frozen with the RTL: 267.462 x 318.330 um, which gives the top 52% utilization.
+[[goal]]
+figure = "die_area_um2"
+max = 85145

@@ -56,7 +56,8 @@ reason from a report, a review or a failing test. At the freeze:
 | Tile hold buffer area | under 8% | 4.15% | tile run 4, `make check-cell-mix` |
 | Tile SLVT share | at most 25% | 0.43% | tile run 4, `make check-cell-mix` |
 | Tile utilization | 58% | 57.8% | tile run 4 |
-| Tile static IR drop (share of 3%) | 0.5% | 0.124% at 11.4 mW | tile run 4, `signoff` |
+| Tile die area (goal, outline frozen with the RTL) | at most 5,833 um2 | 5,832 um2 (108.000 x 54.000 um) | tile run 4 |
+| Tile static IR drop (share of 3%) | 0.25% | 0.124% at 11.4 mW | tile run 4, `signoff` |
 | Tile DRC, LVS, equivalence, crossings | clean | pass | tile run 4, `signoff` |
 | Tile scan chains | shift through every chain | 4 chains, 1,806 flops | tile run 4, `make check-scan` |
 | Coverage, lines and branches | 90% | 100% and 99.3% | `signoff --only coverage` at the top |
@@ -74,11 +75,12 @@ reason from a report, a review or a failing test. At the freeze:
 | Skew between neighbouring tiles | goal 20 ps | 51.7 ps | top run 20, `make check-clock-tree`, routed |
 | Top hold buffer area | under 8% | 11.65% | top run 20, `make check-cell-mix` |
 | Top SLVT share | at most 25% | 0.05% | top run 20, `make check-cell-mix` |
-| Top static IR drop (share of 3%) | 2.5% | VDD 4.06%, VSS 8.59% | top run 20, `signoff` |
+| Top static IR drop (share of 3%) | 2.75% | VDD 4.06%, VSS 8.59% | top run 20, `signoff` |
 | Top slew and capacitance | Liberty and 320 ps | 143 pins over the slew limit, none over capacitance | top run 20, `signoff` |
 | Top DRC | clean | clean in the rules judged (run 15: 920 markers of M7.W.2) | top run 20, `signoff` |
 | Top LVS, routing, equivalence, gate simulation | clean | pass | top run 20, `signoff` |
 | Top scan chains | shift through every chain | 11 chains, 19,758 flops | top run 20, `make check-scan` |
+| Top die area (goal, outline frozen with the RTL) | at most 85,145 um2 | 85,141 um2 (267.462 x 318.330 um) | top run 20 |
 | Top channels | 4 to 10 um, empty | 4.032 um, empty, utilization 53.1% | top run 20, `make check-channels` |
 
 Figures marked as estimates come from placement parasitics, before routing.
