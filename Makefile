@@ -48,14 +48,15 @@ tile-final: tile-route
 	$(TILE_FLOW) finish
 
 # One session a corner: with both corners loaded, the fast view gets the slow clock-to-QN.
-# The views are written again only when the routed tile is newer, since the top's stages
-# count them as inputs and would all run again.
+# The views are written again only when the routed tile or the view script is newer, since
+# the top's stages count them as inputs and would all run again.
 tile-abstract: tile-final $(TILE_RESULTS)/mta_tile_typ.lib
 
-$(TILE_RESULTS)/mta_tile_typ.lib: $(TILE_RESULTS)/6_final.odb
-	$(TILE_FLOW) CORNERS=slow generate_abstract
-	$(TILE_FLOW) CORNERS=fast generate_abstract
-	$(TILE_FLOW) CORNERS=typ generate_abstract
+TILE_VIEWS = $(TILE_FLOW) run RUN_SCRIPT=$(CURDIR)/flow/common/timing_views.tcl
+$(TILE_RESULTS)/mta_tile_typ.lib: $(TILE_RESULTS)/6_final.odb flow/common/timing_views.tcl
+	$(TILE_VIEWS) CORNERS=slow RUN_LOG_NAME_STEM=views_slow
+	$(TILE_VIEWS) CORNERS=fast RUN_LOG_NAME_STEM=views_fast
+	$(TILE_VIEWS) CORNERS=typ RUN_LOG_NAME_STEM=views_typ
 
 # Tile checks
 tile-check-floorplan: tile-place
