@@ -194,6 +194,126 @@ their fixes are part of :doc:`interface`. The fixes are written into
      - Bench runs ``ring`` (throttle across a core reset, two quick writes)
        and ``ring_reset`` (core released while the ring is in reset).
 
+Clock structure review
+----------------------
+
+The array clock branch and the top's tree were redesigned after top run 20
+(see :doc:`spec`, Clocking). The change was checked once more in the same way,
+against the requirements and the specification alone, before the first full
+run with it. Each finding is listed with its failing case, the fix and the run
+that covers it.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 5 35 8 30 22
+
+   * - No.
+     - Failing case
+     - Severity
+     - Fix
+     - Covered by
+   * - C1
+     - A rule of double width gives 0.036 um on M2 and M3, 0.048 um on M4 and
+       M5 and 0.064 um on M6 and M7, none of which the kit's width tables
+       allow (0.018 or 0.09, 0.024 or 0.12, 0.032 or 0.16). Every wire of the
+       rule would break a width rule, or the router would leave it on its last
+       pass.
+     - Major
+     - The rule sets only M6 and M7, at the next legal width of 0.16 um with
+       its 0.072 um spacing, and leaves M1 to M5 at the default.
+     - Top run 28's detailed route (violations on the branch nets) and
+       ``make check-array-branch``.
+   * - C2
+     - The insertion budget counted only the path to the tile registers, but
+       the balance step pulls the tiles to the top registers' mean. With the
+       top's mean of 630 ps (top run 17's tree), every register would sit
+       35 to 50 ps over 595 ps.
+     - Major
+     - The budget has lines for the top's registers, balanced to the tiles
+       near 505 ps. Clock gates whose registers span more than 60 um are
+       copied per group of registers, which brought the top's branches from
+       466-639 ps to 379-497 ps before balancing (top run 28, placement
+       parasitics).
+     - ``make check-clock-tree`` on the routed top (insertion at most 595 ps,
+       skew at most 100 ps).
+   * - C3
+     - The buffers ahead of the array gate are set once, after the tree, on
+       placement parasitics that treat the wide M6 and M7 branch as
+       default-width wire. The routed branch is then an estimated 14 to 26 ps
+       faster, and the tiles land that much ahead of the top's mean.
+     - Major
+     - Not fixed in the flow. The routed offset between the tiles' and the
+       top's mean is read from the clock tree check, and the timing ECO may set
+       the buffers ahead of the array gate again on extracted wires.
+     - Top run 28 and later, ``make check-clock-tree`` (tile and top means).
+   * - C4
+     - Both tiles of a row hang on one net driven from its west end, so the
+       east tile is late by the delay of 112 um of wire, which subtracts from
+       hold on row-bus hops into the east tile at FF: about 17 ps at default
+       width.
+     - Major
+     - The wide M6 rule (C1) cuts it to an estimated 3 to 5 ps, which is
+       listed as a fixed term under Hold between tiles.
+     - ``make check-clock-tree`` (neighbouring tiles) and flat hold at FF on
+       the tile-to-tile paths.
+   * - C5
+     - Nothing in the rows branch marked its buffers fixed or its nets
+       untouchable, so later legalizing and repair could move the buffers or
+       buffer the nets, and the guides would follow whatever pins they found.
+     - Major
+     - After the tree the seven branch buffers are set FIRM and the eight nets
+       dont_touch. The guide step checks each net's pin count and stops
+       otherwise.
+     - Top run 28's guide step (FLW-0981 with no FLW-0982).
+   * - C6
+     - Row 0's guide reached 3 um above the pin, into the north strip's first
+       cell rows and the column feeder's wires, a different environment from
+       the channels of rows 1 to 3.
+     - Minor
+     - Every row's M6 guide is the 2 um beside the tile's edge, inside the
+       band that the power grid keeps clear.
+     - ``make check-clock-tree`` (row 0 against row 1).
+   * - C7
+     - The guide step picked row nets by name and never looked at the power
+       landings on M7 under the M9 straps.
+     - Minor
+     - Nets are taken from the branch buffers by instance name, with their
+       trunk layer and pin count. One M7 landing column lies inside the H's
+       2.3 um guide, which leaves about 1.35 um of free M7 beside it.
+     - Top run 28's detailed route and ``make check-array-branch``.
+   * - C8
+     - Guides steer the router but do not fix the wires: it picks the track,
+       may leave a guide to clear a violation, and any later incremental global
+       route may save new guides for these nets.
+     - Minor
+     - ``make check-array-branch`` reads the final DEF and fails unless each
+       branch net has 90% of its wire and 90% of its pin span on its trunk
+       layer, with the wide rule.
+     - The check, seen failing on top run 20's DEF (13 problems in 8 nets).
+   * - C9
+     - The hold estimate between tiles assumed that neighbouring tiles share
+       only the tree's root. They now share a row driver or a north or south
+       buffer.
+     - Note
+     - Hold between tiles in the specification describes the shared points and
+       keeps the old 27 ps of OCV, which is now pessimistic.
+     - Flat hold at FF on the tile-to-tile paths.
+   * - C10
+     - Clock slew at the east tile pins was estimated at 45 to 55 ps at SS with
+       the wide rule and 70 to 80 ps without it.
+     - Note
+     - The wide rule (C1).
+     - Sign-off clocks group (clock slew at TT).
+   * - C11
+     - The specification said that no delay cell is used in the branch and that
+       the detailed router keeps to guides so that the wires are the ones
+       planned, and gave ``clk`` at 135 um.
+     - Note
+     - The text now says that the buffers ahead of the array gate are shared by
+       all tiles, what the guides do and do not hold, and ``clk`` at 145 um as
+       placed.
+     - Reading of the specification's Clocking section.
+
 Cases that held
 ---------------
 

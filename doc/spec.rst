@@ -661,58 +661,99 @@ edge carries 269 pins over 100 um and the west edge 76 over 49.68 um.
 Clocking
 --------
 
-``clk`` enters on the west edge at the array's mid-height, about 135 um above
+``clk`` enters on the west edge at the array's mid-height, about 145 um above
 the south edge. This is off the die's centre because the south strip lifts the
-array and the keep-out caps it.
+array and the keep-out caps it. The array idle clock gate stands beside the
+pin, so it adds the same delay to all tiles.
 
-Each tile's clock pin lies in the middle of its north edge, at the foot of the
-channel above it (for row 0, the band between the array and the north strip's
-first row). Channels hold no cells but are open on every routing layer, so each
-tile has its own driver at the west end of that channel, on the west strip's
-rows beside the array, and its net runs east along the channel. The drivers are
-fed straight from the root buffer beside the array clock gate, and the early
-ones are delayed to match the latest. The top's flops hang on branches balanced
-to the arrival at the tile registers.
+Each tile's clock pin lies in the middle of its north edge (M5), at the foot of
+the channel above it (for row 0, the band between the array and the north
+strip's first row). The two pins of a tile row therefore share one channel, at
+x = 100.3 um and 212.4 um. Channels hold no cells but are open on every routing
+layer, and over a tile only M7 is free, since the tile's abstract blocks M1 to
+M6 and the top's M8 and M9 carry power.
 
-The plan had the pins driven down each tile column over M7 from buffers in the
-north and south strips. Routed that way (top run 15), the nets to rows 1 to 3
-never took M7 over a tile: the global router sent them round through the
-channel between the tile columns on M2 to M4, with 215 to 310 ps of slew at the
-pins, and the north strip's trunk went round the die for about 400 ps.
+Array branch
+~~~~~~~~~~~~
 
-The array idle clock gate sits at the root of the tiles' branches, so it adds
-the same delay to all tiles.
+The array branch is built so that every tile clock pin sees the same chain of
+cells, wire and load:
 
-The tree as built
-~~~~~~~~~~~~~~~~~
+============================ ===================================================
+Level                        Built as
+============================ ===================================================
+Array clock gate             ICGx5 beside the ``clk`` pin, at y = 145 um
+Root buffer                  BUFx12 in the west strip, halfway between the outer
+                             rows' pins (y = 172 um), fed over 27 um of M7
+North and south buffers      BUFx12 halfway between the pins of rows 0 and 1
+                             (y = 230 um) and of rows 2 and 3 (y = 114 um), each
+                             58 um of M7 from the root
+Row drivers                  one BUFx12 per tile row at the west end of its
+                             channel, each 29 um of M7 from its north or south
+                             buffer
+Row nets                     168 um of M6 east along the channel, past the west
+                             tile's pin (56 um) to the east tile's (168 um)
+============================ ===================================================
 
-The array branch is built by ``flow/top/clock_tree.tcl`` before the tree builder runs:
-the array clock gate beside the ``clk`` pin, a root buffer, and one driver per tile at the
-west end of its channel. The tree builder then makes the tree of the top's registers and
-clock gates alone. ``flow/top/clock_balance.tcl`` afterwards delays each early gated branch
-to the latest, gives each SRAM its own buffer from a nearby net of the root tree, delays
-each early tile with BUFx2 cells ahead of its driver until its clock pin is within 10 to
-25 ps of the latest tile's, and hangs the array clock gate on the root with as many buffers
-ahead of it as bring the tile registers (pin arrival plus the tile's own tree from its slow
-view) to the top registers' mean. The east column's nets are 112 um longer than the west
-column's, so before that step the tile clock pins spread over about 100 ps (top run 17,
-placement parasitics), and after it over 24 ps.
+The H up the west strip makes the four row drivers equal by construction, and
+the four row nets have the same shape and load. Within a row the east tile is
+later than the west one by the delay of 112 um of the row net, an estimated 3
+to 5 ps at SS with the wide wire below (the routed figure is in the run
+records). The branch itself has no delay cell, and the buffers that the balance
+step may put ahead of the array gate are shared by all eight tiles.
 
-Placement parasitics do not predict the channel nets well: read on global route's
-parasitics, run 17's balanced pins spread from 396 to 516 ps. After global route,
-``flow/top/tile_rebalance.tcl`` therefore measures each tile's arrival without its delay
-cells on global route's parasitics and sets each chain again, in up to four passes, until
-the pins lie within 20 ps (run 17's global route: 505 to 523 ps after three passes, a BUFx2
-giving 24 to 27 ps there).
+The routers cannot be left to choose the wires. In top run 20 the global router
+sent row 0's net along M2 for 150 of its 168 um, and the detailed router then
+moved each tile's arrival by tens of ps from its global route, so the pins
+spread over about 200 ps before any balancing. After global route the flow
+therefore replaces the branch's route guides with its own
+(``flow/top/clock_guides.tcl``): one M7 guide up the west strip for each net of
+the H, one M6 guide along the bottom 2 um of the channel for each row, and a
+stack of guides from each pin's layer up to the trunk. The detailed router
+routes inside its guides, so the trunks run on the planned layers. It still
+picks the track, and it may leave a guide to clear a violation, so the routed
+branch is checked (``make check-array-branch``, which reads the final DEF: each
+net must have 90% of its wire and 90% of its pin span on its trunk layer, and
+the wide rule).
 
-Top run 17 at SS with placement parasitics: gated branches from 466.3 to 639.2 ps before
-and 608.8 to 645.0 ps after 120 delay buffers, the SRAMs 532.7 to 650.4 ps against a
-target of 586.1 ps, and the tiles' registers at 620.9 ps against the top's mean of
-630.1 ps after seven buffers ahead of the array's gate; hold repair then added 4,611
-buffers. The clock nets route at default width: with overflow left at the SRAM pin edges,
-the global router drops a non-default rule one net at a time and starts its rounds again,
-so the flow clears every clock net's rule before global routing. This misses the budget
-below, since the top's mean alone is past the 595 ps insertion limit.
+On M6 and M7 the branch nets take a wide rule of 0.16 um width and 0.072 um
+spacing, the kit's next legal width after the default 0.032 um, which cuts the
+row net's resistance about fivefold. Below M6 the kit's width tables allow only
+the default and much wider wires, so the rule leaves M1 to M5 at the default.
+The rule is assigned after global route, so the global router, which drops
+such a rule net by net where it meets overflow, never sees it. No driver stands
+in a channel.
+
+The top's tree
+~~~~~~~~~~~~~~
+
+The tree builder makes the tree of the top's registers and clock gates alone,
+from the ``clk`` pin, with the array gate and the SRAMs taken off the root.
+Before it runs, every clock gate whose registers span more than 60 um (half
+perimeter) is copied, one copy for each group of its registers, split in halves
+across the longer side until each group fits. The op queue's three gates and
+the issue gate each clock about 540 registers spread over the west and north
+strips, and the tree below one such gate spread its registers over about 130 ps
+and reached 790 ps at its latest (top run 20). With copies, 13 gates become 100,
+and the branches arrive from 379 to 497 ps before any balancing (top run 28,
+placement parasitics) instead of from 466 to 639 ps. The copies share their
+gate's enable and test enable, so every gated clock is the same function as
+before.
+
+``flow/top/clock_balance.tcl`` then delays each early gated branch to within
+15 ps of the latest, gives each SRAM its own buffer from a nearby net of the
+root tree, and hangs the array clock gate on the root. Whichever side is then
+early, the tile registers (pin arrival plus the longest path of the tile's own
+tree from its slow view) or the top's registers, gets buffers at the clock
+entry until the two means are within 12 ps. The array branch's buffers are then
+fixed in place, and its nets are kept from repair.
+
+Before top run 27 the array was driven from one BUFx12 per tile at the west end
+of its channel, with BUFx2 delay cells ahead of the early ones, set again on
+global route's parasitics (``flow/top/tile_rebalance.tcl``, still selected by
+``TOP_ARRAY_DRIVERS = channel``). Its routed pins spread over 51.7 ps between
+neighbouring tiles, and seven buffers ahead of the array gate pulled the tiles
+to the top's late mean (top run 20).
 
 Insertion and skew
 ~~~~~~~~~~~~~~~~~~
@@ -723,11 +764,30 @@ all registers of the tiles and the top, at SS. We budget:
 =========================================== ==========
 Part                                        SS budget
 =========================================== ==========
-``clk`` pin to a tile clock pin             300 ps
-Tile clock pin to a tile register           200 ps
-Margin                                      95 ps
+``clk`` pin to a tile clock pin             280 ps
+Tile clock pin to a tile register           225 ps
+Tile registers, mean                        505 ps
+Top registers, mean (balanced to the tiles) 505 ps
+Spread above the mean, tiles and top        50 ps
+Margin                                      40 ps
 Insertion delay                             595 ps
 =========================================== ==========
+
+The tile's own tree takes 207 to 239 ps from its clock pin to its registers
+(223 ps on average, tile run 4 routed). Its slow view gives 177 to 216 ps, so
+the balance step counts the view's longest path. Almost all of it is cells:
+every path passes six or seven of them (BUFx8 and a few BUFx12, and the ICGx5
+of its register group), 190 to 220 ps in all, against 12 to 26 ps of wire. A
+BUFx8 costs about 24 ps at SS even unloaded, and the tree's loads of 1 to 21 fF
+add under 1 ps per fF, so every level costs 25 to 40 ps whatever it drives. The
+latest registers sit behind the 38 clock gates of 32 flops each. One level
+fewer above the gates and one below would take an estimated 40 to 60 ps off,
+which would need a rebuild of the tile; the top's budget above does not need
+it. Without delay cells the array
+branch reaches the tile pins about 250 ps after the ``clk`` pin (top run 28,
+placement parasitics), and the top's gated branches reach their registers from
+379 to 497 ps, so the top and the tiles meet near 500 ps and the balance step
+adds little on either side.
 
 Tile registers are kept within 20 ps of each other across all eight tiles,
 because tile-to-tile paths decide hold at FF (see `Hold between tiles`_). The
@@ -768,11 +828,16 @@ SRAM, which is typical only, and are estimates.
 Hold between tiles
 ~~~~~~~~~~~~~~~~~~
 
-Neighbouring tiles talk flop to flop, and tiles on different branches of the
-tree share only its root. At FF about 275 ps of tree lies below the root on
-each side, and 5% OCV on each (early on the launch side, late on the capture
-side) adds 2 x 0.05 x 275 = 27 ps. A hop between tiles (clock-to-QN, pins and
-channel) is 45 to 50 ps at FF. The estimate:
+Neighbouring tiles talk flop to flop. The two tiles of a row share their row
+driver, rows 0 and 1 (and rows 2 and 3) share their north (south) buffer, and
+rows 1 and 2 share only the array branch's root buffer. The worst case is
+therefore a hop between rows 1 and 2, where about 250 ps of tree at SS (about
+150 ps at FF) lies below the shared point on each side. The plan was made with
+tiles on different branches that share only the tree's root, with about 275 ps
+of tree below it at FF, and 5% OCV on each side (early on the launch side, late
+on the capture side) then adds 2 x 0.05 x 275 = 27 ps. We keep that figure. A
+hop between tiles (clock-to-QN, pins and channel) is 45 to 50 ps at FF. The
+estimate:
 
 =========================================== ==========
 Term                                        ps at FF
@@ -785,6 +850,11 @@ Needed                                      about 60
 Hop                                         45 to 50
 Shortfall                                   10 to 15
 =========================================== ==========
+
+Within a row the east tile's clock pin comes after the west tile's by the
+delay of 112 um of the 0.16 um M6 row net, an estimated 3 to 5 ps, so a hop
+from a west tile into its east neighbour has that much less hold. This term
+sits inside the 20 ps allowed between neighbouring tiles.
 
 Each tile input therefore carries its hold margin inside the tile, as a delay
 cell on each of the 334 bus and read-chain inputs and on ``sync_rst_n`` and the

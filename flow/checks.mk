@@ -3,6 +3,7 @@
 #   make check-flat-timing CORNER=slow|fast
 #   make check-clock-tree
 #   make check-channels
+#   make check-array-branch
 # Before the top is routed, FLAT_TOP_STAGE=3_place times the placed top on placement parasitics.
 
 FLAT_TOP_RESULTS ?= $(CURDIR)/build/top/results/asap7/mta_top/base
@@ -26,7 +27,7 @@ CHANNELS_DESIGN ?= $(FLAT_TOP).odb
 timed_check = timeout $(CHECK_TIMEOUT) $(2) || { status=$$?; \
   if [ $$status -eq 124 ]; then echo "$(1) ERROR: no verdict within $(CHECK_TIMEOUT)"; exit 2; fi; exit $$status; }
 
-.PHONY: check-flat-timing check-clock-tree check-channels
+.PHONY: check-flat-timing check-clock-tree check-channels check-array-branch
 
 check-flat-timing:
 	@$(call run_check,flat_timing_$(CORNER),$(call timed_check,FLAT TIMING,env $(FLAT_ENV) CHECK_CORNER=$(CORNER) \
@@ -39,3 +40,7 @@ check-clock-tree:
 check-channels:
 	@$(call run_check,channels,$(call timed_check,CHANNELS,env CHECK_DESIGN=$(CHANNELS_DESIGN) \
 	  openroad -exit -no_splash -threads 4 scripts/check_channels.tcl))
+
+# Routed wires of the array clock branch, from the final DEF
+check-array-branch:
+	@$(call run_check,array_branch,$(PYTHON_EXE) scripts/check_array_branch.py $(FLAT_TOP).def)

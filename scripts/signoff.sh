@@ -39,6 +39,7 @@ step top_scan make check-scan LEVEL=top STAGE=6_final
 step top_cell_mix make check-cell-mix LEVEL=top STAGE=6_final
 step top_floorplan make top-check
 step top_channels make check-channels
+step top_array_branch make check-array-branch
 
 # Whole array
 step flat_timing_slow make check-flat-timing CORNER=slow

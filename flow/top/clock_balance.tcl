@@ -211,7 +211,9 @@ foreach inst [$block getInsts] {
 
 # Arrivals at SS
 # The tiles' registers sit behind their clock pins by the tile's own tree, which its slow view
-# gives as the clock tree path. We balance the mean of the top's registers to that.
+# gives as the clock tree path. The view's longest path (216 ps in tile run 4) is nearer the
+# routed tile's mean register arrival (223 ps) than the mean of its shortest and longest
+# (196 ps), so the top's registers are balanced to that.
 proc tile_tree_delay {} {
   set text [read [open $::env(TILE_SLOW_LIB)]]
   set values {}
@@ -223,7 +225,7 @@ proc tile_tree_delay {} {
     }
     lappend values $value
   }
-  return [expr {([lindex $values 0] + [lindex $values 1]) / 2e12}]
+  return [expr {[lindex $values 1] / 1e12}]
 }
 set tile_tree [tile_tree_delay]
 
@@ -368,6 +370,17 @@ while {1} {
     [$inst findITerm A] connect $tree_net
     set tree_net $net
   }
+}
+
+# Array branch held in place
+# Its buffers stand where the H and the rows want them, and repair must not buffer its nets.
+if {$::env(TOP_ARRAY_DRIVERS) eq "rows"} {
+  foreach name {clkarray_root clkarray_north clkarray_south clkarray_r0 clkarray_r1 clkarray_r2 clkarray_r3} {
+    set inst [$block findInst $name]
+    $inst setPlacementStatus FIRM
+    set_dont_touch [get_nets [[[$inst findITerm Y] getNet] getName]]
+  }
+  set_dont_touch [get_nets [[[$gate findITerm GCLK] getNet] getName]]
 }
 
 # Timing repair against the built tree

@@ -89,10 +89,13 @@ export SETUP_SLACK_MARGIN = 0
 export SKIP_CTS_REPAIR_TIMING = 1
 export CTS_BUF_LIST = BUFx4_ASAP7_75t_L BUFx8_ASAP7_75t_L BUFx12_ASAP7_75t_L
 # Array drivers: one per tile column in each strip (column); one per tile in the strips, each
-# delayed on its own to the latest tile's arrival (tile); or one per tile at the west end of
-# the channel that holds its clock pin, delayed in the same way (channel).
-export TOP_ARRAY_DRIVERS ?= channel
+# delayed on its own to the latest tile's arrival (tile); one per tile at the west end of the
+# channel that holds its clock pin, delayed in the same way (channel, run 20); or one per tile
+# row at the west end of its channel, on an H up the west strip, held on M6 and M7 (rows).
+export TOP_ARRAY_DRIVERS ?= rows
 export PRE_CTS_TCL = $(PROJECT_ROOT)/flow/top/clock_tree.tcl
+# Clock gates whose registers span more than this (half perimeter, um) are copied per group
+export TOP_GATE_SPAN ?= 60
 export POST_CTS_TCL = $(PROJECT_ROOT)/flow/top/clock_balance.tcl
 
 # GDS
@@ -112,7 +115,11 @@ export PRE_FINAL_REPORT_TCL = $(PROJECT_ROOT)/flow/top/final_report.tcl
 # it took setup from -303 to -85 ps, then its hold pass made about 20 repairs a minute on
 # 1,852 endpoints and was stopped (run 19).
 export PRE_GLOBAL_ROUTE_TCL = $(PROJECT_ROOT)/flow/top/global_route_pre.tcl
+ifeq ($(TOP_ARRAY_DRIVERS),rows)
+export POST_GLOBAL_ROUTE_TCL = $(PROJECT_ROOT)/flow/top/clock_guides.tcl
+else
 export POST_GLOBAL_ROUTE_TCL = $(PROJECT_ROOT)/flow/top/tile_rebalance.tcl
+endif
 export GLOBAL_ROUTE_ARGS = -congestion_iterations 12 -congestion_report_iter_step 4 -allow_congestion -verbose
 export SKIP_INCREMENTAL_REPAIR = 1
 
