@@ -16,6 +16,7 @@ LEVELS = {
     "tile": {
         "module": "mta_tile",
         "chains": 4,
+        "entry_registers": 0,
         "clocks": ["clk"],
         "held_high": ["scan_en", "sync_rst_n"],
         "parts": [],
@@ -24,6 +25,7 @@ LEVELS = {
     "top": {
         "module": "mta_top",
         "chains": 11,
+        "entry_registers": 8,
         "clocks": ["clk", "ring_clk"],
         "held_high": ["scan_en", "rst_n", "ring_rst_n"],
         "parts": ["tile"],
@@ -389,10 +391,12 @@ def main():
     parser.add_argument("--stage", default="4_cts", help="database stage, e.g. 3_place or 6_final")
     parser.add_argument("--part-stage", default="6_final", help="stage of the hardened blocks inside the level")
     parser.add_argument("--netlist", help="simulate this netlist of the level instead of writing one")
+    parser.add_argument("--work", help="folder for the netlists and the simulation, default build/checks")
     arguments = parser.parse_args()
 
     settings = LEVELS[arguments.level]
-    work = ROOT / "build" / "checks" / f"scan_{arguments.level}"
+    work_root = Path(arguments.work).resolve() if arguments.work else ROOT / "build" / "checks"
+    work = work_root / f"scan_{arguments.level}"
     if arguments.netlist:
         work = work.with_name(f"{work.name}_{Path(arguments.netlist).stem}")
     shutil.rmtree(work, ignore_errors=True)
@@ -430,6 +434,8 @@ def main():
     cells, aliases, physical = flatten(modules, settings["module"])
 
     # Chains in the netlist
+    # A chain's length counts its entry register, a plain flop, so the scan flops and the
+    # entry registers on the chains are counted apart.
     chains = Chains(cells, aliases)
     scan_flops = {name for master, name, pins in cells if SCAN_FLOP.match(master)}
     if not scan_flops:
@@ -437,6 +443,7 @@ def main():
     expected = []
     problems = []
     on_chains = set()
+    doubled = set()
     for k in range(settings["chains"]):
         flops, inverters, problem = chains.trace(f"scan_in[{k}]", f"scan_out[{k}]")
         if problem:
@@ -446,10 +453,17 @@ def main():
         else:
             expected.append((len(flops), (len(flops) + inverters) % 2))
             print(f"chain {k}: {len(flops)} flops and {inverters} inverters in the netlist")
+        doubled.update(on_chains.intersection(flops))
         on_chains.update(flops)
     left_out = sorted(scan_flops - on_chains)
     if left_out:
         problems.append(f"{len(left_out)} scan flops on no chain, e.g. {', '.join(left_out[:3])}")
+    if doubled:
+        problems.append(f"{len(doubled)} flops on more than one chain, e.g. {', '.join(sorted(doubled)[:3])}")
+    entry_registers = sorted(on_chains - scan_flops)
+    if len(entry_registers) != settings["entry_registers"]:
+        problems.append(f"{len(entry_registers)} plain registers on the chains, where the level has "
+                        f"{settings['entry_registers']} entry registers")
 
     # Simulation
     masters = {master for master, name, pins in cells}
@@ -501,7 +515,6 @@ def main():
             problems.append(f"chain {k}: simulated {delay} cycles {polarity}, netlist has {length} flops "
                             f"and expects it {'inverted' if parity else 'true'}")
 
-    total = sum(e[0] for e in expected if e)
     if problems:
         for problem in problems:
             print(f"problem: {problem}")
@@ -509,7 +522,8 @@ def main():
         return 1
     lengths = ", ".join(str(e[0]) for e in expected)
     print(f"SCAN PASS: {settings['chains']} chains of {settings['module']} shift {COMPARED_BITS} bits, "
-          f"{total} of {len(scan_flops)} scan flops ({lengths}) ({source})")
+          f"{len(scan_flops & on_chains)} of {len(scan_flops)} scan flops and {len(entry_registers)} entry "
+          f"registers ({lengths}) ({source})")
     return 0
 
 

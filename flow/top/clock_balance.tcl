@@ -383,6 +383,9 @@ if {$::env(TOP_ARRAY_DRIVERS) eq "rows"} {
   set_dont_touch [get_nets [[[$gate findITerm GCLK] getNet] getName]]
 }
 
+# Scan chains by clock-tree leaf
+source $::env(PROJECT_ROOT)/flow/top/scan_reorder.tcl
+
 # Timing repair against the built tree
 # Port budgets count from the registers' mean clock arrival, which exists only now.
 set ::clock_tree_built 1
