@@ -9,12 +9,14 @@
 # spacing), which the detailed router honours and the global router never sees. Below M6 they
 # keep the default rule, since the width tables there allow only the default and much wider
 # wires, and the pins want the default.
+# The flow sources this inside a procedure, so what the procedures share is global.
 set block [ord::get_db_block]
-set tech [ord::get_db_tech]
+set ::guide_tech [ord::get_db_tech]
+set tech $::guide_tech
 set grid [$block getGCellGrid]
-set grid_x [$grid getGridX]
-set grid_y [$grid getGridY]
-set die [$block getDieArea]
+set ::guide_grid_x [$grid getGridX]
+set ::guide_grid_y [$grid getGridY]
+set ::guide_die [$block getDieArea]
 
 proc gcell_floor {grid value} {
   set low [lindex $grid 0]
@@ -38,7 +40,9 @@ proc gcell_ceil {grid value limit} {
 
 # Box snapped out to whole GCells, grown by a margin of GCells on every side
 proc gcell_box {x0 y0 x1 y1 margin} {
-  global grid_x grid_y die
+  set grid_x $::guide_grid_x
+  set grid_y $::guide_grid_y
+  set die $::guide_die
   set step [expr {[lindex $grid_x 1] - [lindex $grid_x 0]}]
   set x0 [gcell_floor $grid_x [expr {max([$die xMin], $x0 - $margin * $step)}]]
   set y0 [gcell_floor $grid_y [expr {max([$die yMin], $y0 - $margin * $step)}]]
@@ -53,7 +57,7 @@ proc layer_number {name} {
 
 # Stack from a pin's layer up to the trunk layer, then the trunk itself
 proc add_stack {net box bottom top} {
-  global tech
+  set tech $::guide_tech
   for {set level [layer_number $bottom]} {$level < [layer_number $top]} {incr level} {
     set guide [odb::dbGuide_create $net [$tech findLayer M$level] [$tech findLayer M[expr {$level + 1}]] $box 0]
     if {"M$level" eq $bottom} {
