@@ -133,3 +133,6 @@ include flow/top/top.mk
 
 # Flat timing, clock tree and channel checks of the whole array
 include flow/checks.mk
+
+# Hand-off views for the cluster
+include flow/handoff.mk

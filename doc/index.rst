@@ -14,3 +14,4 @@ feeders, two SRAM queues and a register ring endpoint.
    interface
    design_review
    integration
+   release_notes
