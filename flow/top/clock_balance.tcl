@@ -229,31 +229,50 @@ proc tile_tree_delay {} {
 }
 set tile_tree [tile_tree_delay]
 
+# The array branch routes on its wide M6 and M7 rule (TOP_ARRAY_DRIVERS = rows), whose wire
+# the estimate of the tree's wires overstates, so the tiles are measured in a second estimate
+# with the branch's own wire RC (TOP_ARRAY_WIRE_RC, resistance and capacitance per um).
 proc mean_arrivals {tile_tree} {
-  estimate_parasitics -placement
-  sta::worst_slack_cmd max
   set sums {top 0 tile 0 sram 0}
   set counts {top 0 tile 0 sram 0}
-  foreach pin [sta::all_registers -clock_pins] {
-    set cell [sta::get_name [[$pin instance] cell]]
-    if {[string match ICG* $cell]} {
-      continue
+  set passes {{top sram tile}}
+  if {$::env(TOP_ARRAY_DRIVERS) eq "rows"} {
+    set passes {{top sram} {tile}}
+  }
+  foreach kinds $passes {
+    if {"top" ni $kinds} {
+      set_wire_rc -clock -resistance [lindex $::env(TOP_ARRAY_WIRE_RC) 0] \
+        -capacitance [lindex $::env(TOP_ARRAY_WIRE_RC) 1]
     }
-    set path [sta::vertex_worst_arrival_path_rf [lindex [$pin vertices] 0] rise max]
-    if {$path eq "NULL"} {
-      continue
+    estimate_parasitics -placement
+    sta::worst_slack_cmd max
+    foreach pin [sta::all_registers -clock_pins] {
+      set cell [sta::get_name [[$pin instance] cell]]
+      if {[string match ICG* $cell]} {
+        continue
+      }
+      if {$cell eq "mta_tile"} {
+        set kind tile
+      } elseif {$cell eq "fakeram7_64x256"} {
+        set kind sram
+      } else {
+        set kind top
+      }
+      if {$kind ni $kinds} {
+        continue
+      }
+      set path [sta::vertex_worst_arrival_path_rf [lindex [$pin vertices] 0] rise max]
+      if {$path eq "NULL"} {
+        continue
+      }
+      set arrival [$path arrival]
+      if {$kind eq "tile"} {
+        set arrival [expr {$arrival + $tile_tree}]
+      }
+      dict incr counts $kind
+      dict set sums $kind [expr {[dict get $sums $kind] + $arrival}]
     }
-    set arrival [$path arrival]
-    if {$cell eq "mta_tile"} {
-      set kind tile
-      set arrival [expr {$arrival + $tile_tree}]
-    } elseif {$cell eq "fakeram7_64x256"} {
-      set kind sram
-    } else {
-      set kind top
-    }
-    dict incr counts $kind
-    dict set sums $kind [expr {[dict get $sums $kind] + $arrival}]
+    set_wire_rc -clock -layer M5
   }
   set means {}
   dict for {kind count} $counts {

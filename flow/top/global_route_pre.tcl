@@ -26,22 +26,22 @@ if {[info commands stock_global_route] eq ""} {
   }
 }
 
-# Global-route parasitics after an incremental round
-# Once an incremental round ends with overflow, estimate_parasitics -global_routing stops with
-# EST-0005 as if nothing were routed. The design is then routed again in full, so that repair
-# and the stage's report see global-route parasitics, not placement ones.
-if {[info commands stock_estimate_parasitics] eq ""} {
-  rename estimate_parasitics stock_estimate_parasitics
-  proc estimate_parasitics {args} {
-    if {![catch {stock_estimate_parasitics {*}$args} message]} {
-      return
+# Antenna repair left out without a diode cell
+# The kit has no CORE ANTENNACELL master, so repair_antennas returns at GRT-0246 with nothing
+# inserted, but it leaves the global router without routes, and estimate_parasitics
+# -global_routing then stops with EST-0005. The call is therefore skipped while the libraries
+# hold no such master. check_antennas still runs on the global routes.
+if {[info commands stock_repair_antennas] eq ""} {
+  rename repair_antennas stock_repair_antennas
+  proc repair_antennas {args} {
+    foreach lib [[ord::get_db] getLibs] {
+      foreach master [$lib getMasters] {
+        if {[$master getType] eq "CORE_ANTENNACELL"} {
+          return [stock_repair_antennas {*}$args]
+        }
+      }
     }
-    if {"-global_routing" ni $args} {
-      error $message
-    }
-    utl::warn FLW 953 "Global-route parasitics unavailable ($message); routing again in full."
-    stock_global_route {*}$::env(GLOBAL_ROUTE_ARGS)
-    stock_estimate_parasitics {*}$args
+    utl::info FLW 954 "No antenna diode cell in the libraries, antenna repair skipped."
+    return 0
   }
 }
-

@@ -7,13 +7,10 @@ add_global_connection -net VSS -inst_pattern {.*} -pin_pattern {^VSS$} -ground
 global_connect
 set_voltage_domain -name CORE -power VDD -ground VSS
 
-# Strap phase
-# The strips' M6 straps copy the tiles' M6 supply bars in width, pitch and phase, which leaves
-# one clear band in every pitch across the whole die for the M8 straps. pdngen centres a pair's
-# first strap on the offset from the core edge and the second one width plus spacing above.
+# Tile supply bars
 set block [ord::get_db_block]
 set dbu [$block getDbUnitsPerMicron]
-set core_y [[$block getCoreArea] yMin]
+set core [$block getCoreArea]
 set tile_lefts {}
 set tile_bottoms {}
 foreach inst [$block getInsts] {
@@ -23,6 +20,10 @@ foreach inst [$block getInsts] {
     lappend tile_bottoms [lindex [$inst getLocation] 1]
   }
 }
+set tile_lefts [lsort -integer -unique $tile_lefts]
+set tile_bottoms [lsort -integer -unique $tile_bottoms]
+set tile_width [[$tile getMaster] getWidth]
+set tile_height [[$tile getMaster] getHeight]
 set vdd_bar [lindex [supply_bars [$tile getMaster] VDD M6] 0]
 set vss_bar [lindex [supply_bars [$tile getMaster] VSS M6] 0]
 set supply_pitch [expr {[lindex [supply_bars [$tile getMaster] VSS M6] 1 0] - [lindex $vss_bar 0]}]
@@ -33,26 +34,55 @@ if {[lindex $vss_bar 0] < [lindex $vdd_bar 0]} {
   set first POWER
   lassign [list $vdd_bar $vss_bar] low high
 }
-set tile_y [lindex [$tile getLocation] 1]
 set m6_width [expr {[lindex $low 1] - [lindex $low 0]}]
 set m6_spacing [expr {[lindex $high 0] - [lindex $low 1]}]
-set m6_center [expr {$tile_y - $core_y + ([lindex $low 0] + [lindex $low 1]) / 2}]
-set m6_offset [expr {($m6_center % $supply_pitch) / double($dbu)}]
-set band_center [expr {$tile_y - $core_y + ([lindex $high 1] + [lindex $low 0] + $supply_pitch) / 2}]
-set m8_offset [expr {($band_center % $supply_pitch) / double($dbu)}]
-set m8_width 1.6
 set pitch_um [expr {$supply_pitch / double($dbu)}]
+
+# Strap phase by tile row
+# The tile rows stand 58.032 um apart, not a whole number of supply pitches, so each row's bars
+# have their own phase. Each row owns the band of the die out to the channel midpoints (the
+# outer rows out to the core edge), and the strips' M6 straps and the M8 straps in that band
+# take its phase. With one phase for the whole die, M8 clashed with the stacks of three rows
+# and pdngen left it out over those rows and the west strip beside them (run 20).
+set bands {}
+foreach bottom $tile_bottoms index [lsearch -all $tile_bottoms *] {
+  if {$index == 0} {
+    set band_low [$core yMin]
+  } else {
+    set band_low [expr {($bottom + [lindex $tile_bottoms [expr {$index - 1}]] + $tile_height) / 2}]
+  }
+  if {$index == [llength $tile_bottoms] - 1} {
+    set band_high [$core yMax]
+  } else {
+    set band_high [expr {([lindex $tile_bottoms [expr {$index + 1}]] + $bottom + $tile_height) / 2}]
+  }
+  set first_pair [expr {-(($bottom + [lindex $low 0] - $band_low) / $supply_pitch)}]
+  set last_pair [expr {($band_high - $bottom - [lindex $low 0]) / $supply_pitch}]
+  lappend bands [list $bottom $first_pair $last_pair $band_low $band_high]
+}
+
+set m8_width 2.0
+set m9_width 2.0
+set m9_pitch 6.48
 
 # Strips and mesh
 # Rails and M5/M6 straps serve the strips; the tiles' own M5/M6 blocks them over the array.
-# The M8/M9 mesh covers the die but for the keep-out, and the cluster feeds it on M9.
+# The M8/M9 mesh covers the die but for the keep-out, and the cluster feeds it on M9. The M9
+# straps keep their centres under the feed points whatever their width.
 define_pdn_grid -name top -voltage_domains CORE -pins M9 -starts_with $first
 add_pdn_stripe -grid top -layer M1 -width 0.018 -pitch 0.54 -offset 0 -followpins
 add_pdn_stripe -grid top -layer M2 -width 0.018 -pitch 0.54 -offset 0 -followpins
 add_pdn_stripe -grid top -layer M5 -width 0.12 -spacing 0.072 -pitch $pitch_um -offset 0.3
-add_pdn_stripe -grid top -layer M6 -width [expr {$m6_width / double($dbu)}] \
-  -spacing [expr {$m6_spacing / double($dbu)}] -pitch $pitch_um -offset $m6_offset
-add_pdn_stripe -grid top -layer M9 -width 1.6 -spacing 1.64 -pitch 6.48 -offset 1.5
+foreach band $bands {
+  lassign $band bottom first_pair last_pair
+  set center [expr {$bottom + ([lindex $low 0] + [lindex $low 1]) / 2 + $first_pair * $supply_pitch}]
+  add_pdn_stripe -grid top -layer M6 -width [expr {$m6_width / double($dbu)}] \
+    -spacing [expr {$m6_spacing / double($dbu)}] -pitch $pitch_um \
+    -offset [expr {($center - [$core yMin]) / double($dbu)}] \
+    -number_of_straps [expr {$last_pair - $first_pair + 1}]
+}
+add_pdn_stripe -grid top -layer M9 -width $m9_width -spacing [expr {$m9_pitch / 2 - $m9_width}] \
+  -pitch $m9_pitch -offset 1.5
 add_pdn_connect -grid top -layers {M1 M2}
 add_pdn_connect -grid top -layers {M2 M5}
 add_pdn_connect -grid top -layers {M5 M6}
@@ -65,17 +95,19 @@ set landing_columns 4
 add_pdn_connect -grid top -layers {M6 M9} -cut_pitch {0.114 0.114} -max_columns $landing_columns
 
 # SRAMs
-# Their supply pins are M4 bars across the whole macro, so the strip's M5 straps land on them.
+# Their supply pins are thin M4 bars across the whole macro. M5 straps at two and a half times
+# the strip's density land on them, since the bars took over a quarter of the worst SRAM's drop.
 define_pdn_grid -name sram -macro -cells fakeram7_64x256 -voltage_domains CORE \
   -halo {2.0 2.0 2.0 2.0} -grid_over_boundary
+add_pdn_stripe -grid sram -layer M5 -width 0.12 -spacing 0.072 -pitch [expr {$pitch_um / 2.5}] -offset 0.3
 add_pdn_connect -grid sram -layers {M4 M5}
+add_pdn_connect -grid sram -layers {M5 M6}
 
 # Tiles
 # Each tile's M6 supply bars take the mesh's M9 straps straight down. The halo spans half of
 # the widest channel, since channels hold no cells and so need no strip straps.
 set channel 0
-foreach positions [list [lsort -integer -unique $tile_lefts] [lsort -integer -unique $tile_bottoms]] \
-  size [list [[$tile getMaster] getWidth] [[$tile getMaster] getHeight]] {
+foreach positions [list $tile_lefts $tile_bottoms] size [list $tile_width $tile_height] {
   foreach a [lrange $positions 0 end-1] b [lrange $positions 1 end] {
     set channel [expr {max($channel, $b - $a - $size)}]
   }
@@ -89,11 +121,31 @@ pdngen
 
 # M8 straps
 # pdngen drops M6-to-M9 connections that skip a layer of the same grid, so the M8 straps go in
-# as a second grid over the finished one, in the band between M6 supply bars.
+# as a second grid over the finished one, one in every clear band between M6 supply bars. Each
+# net takes every second band of a row's span.
 pdngen -reset
 set_voltage_domain -name CORE -power VDD -ground VSS
 define_pdn_grid -name mesh -voltage_domains CORE -pins M9 -starts_with $first
-add_pdn_stripe -grid mesh -layer M8 -width $m8_width -spacing [expr {$pitch_um - $m8_width}] \
-  -pitch [expr {2 * $pitch_um}] -offset $m8_offset
-add_pdn_stripe -grid mesh -layer M9 -width 1.6 -spacing 1.64 -pitch 6.48 -offset 1.5
+set band_offset [expr {([lindex $high 1] + [lindex $low 0] + $supply_pitch) / 2}]
+set half_width [expr {round($m8_width * $dbu / 2)}]
+foreach band $bands {
+  lassign $band bottom first_pair last_pair band_low band_high
+  set centers {}
+  for {set k [expr {$first_pair - 1}]} {$k <= $last_pair} {incr k} {
+    set center [expr {$bottom + $band_offset + $k * $supply_pitch}]
+    if {$center - $half_width >= $band_low && $center + $half_width <= $band_high} {
+      lappend centers $center
+    }
+  }
+  foreach net {VSS VDD} start {0 1} {
+    set count [expr {([llength $centers] - $start + 1) / 2}]
+    if {$count == 0} {
+      continue
+    }
+    add_pdn_stripe -grid mesh -layer M8 -nets $net -width $m8_width -pitch [expr {2 * $pitch_um}] \
+      -offset [expr {([lindex $centers $start] - [$core yMin]) / double($dbu)}] -number_of_straps $count
+  }
+}
+add_pdn_stripe -grid mesh -layer M9 -width $m9_width -spacing [expr {$m9_pitch / 2 - $m9_width}] \
+  -pitch $m9_pitch -offset 1.5
 add_pdn_connect -grid mesh -layers {M8 M9} -cut_pitch {0.114 0.114}
