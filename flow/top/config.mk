@@ -143,3 +143,7 @@ export ECO_HOLD_SLACK_MARGIN ?= 10
 # among them (limit 60 ps at TT).
 export ECO_PORT_SKEW_PS ?= 35
 export ECO_CLOCK_SLEW_PS ?= 55
+# Rounds of repair and route, each on the wires that the one before extracted, and how far
+# legalizing may move an unchanged cell that stands near a new or resized one (um)
+export ECO_ROUNDS ?= 2
+export ECO_NEIGHBOUR_UM ?= 5

@@ -14,7 +14,7 @@
 # The route stage clears the flow's slack margins from the environment, so config.mk hands
 # them over under names of their own.
 foreach name {ECO_SETUP_SLACK_MARGIN ECO_HOLD_SLACK_MARGIN ECO_PORT_SKEW_PS ECO_CLOCK_SLEW_PS \
-  RCX_RULES CORNERS FASTROUTE_TCL} {
+  ECO_ROUNDS ECO_NEIGHBOUR_UM RCX_RULES CORNERS FASTROUTE_TCL} {
   if {![env_var_exists_and_non_empty $name]} {
     utl::error FLW 970 "ECO: $name is not set"
   }
@@ -100,138 +100,191 @@ proc ::eco_nets {} {
 
 set cells_before [::eco_cells]
 set nets_before [::eco_nets]
-set repair_start [clock seconds]
 
 # The route stage's guides stay in the database; the incremental mode starts from them.
 source $::env(FASTROUTE_TCL)
-global_route -start_incremental -allow_congestion
-
-# Clock fixes ahead of repair, so that repair sees the new clock arrivals
-source $::env(PROJECT_ROOT)/flow/top/eco_clock.tcl
-::eco_gate_enable_setup $::env(ECO_SETUP_SLACK_MARGIN)
-::eco_tile_rebalance 10
-::eco_port_register_skew clk $::env(ECO_PORT_SKEW_PS) BUFx2_ASAP7_75t_L 4
-::eco_clock_sink_slew $::env(ECO_CLOCK_SLEW_PS) 20 BUFx8_ASAP7_75t_L
-::eco_report "after the clock fixes, estimated for new and changed nets"
-
-# Repair on the extracted wires
 source $::env(PROJECT_ROOT)/flow/common/repair_cells.tcl
-repair_design -verbose
-repair_timing -setup -setup_margin $::env(ECO_SETUP_SLACK_MARGIN) -repair_tns 100 -verbose
-repair_timing -hold -setup_margin $::env(ECO_SETUP_SLACK_MARGIN) \
-  -hold_margin $::env(ECO_HOLD_SLACK_MARGIN) -verbose
-# Slew and capacitance once more, on the nets that hold repair made or lengthened
-repair_design -verbose
-utl::info FLW 974 "ECO: repair took [expr {[clock seconds] - $repair_start}] s"
-::eco_report "after repair, estimated for new and changed nets"
+source $::env(PROJECT_ROOT)/flow/top/eco_clock.tcl
 
-# Legalize what repair added or resized; every other cell stays where it was routed.
-set cells_repaired [::eco_cells]
-set locked {}
-foreach inst [[ord::get_db_block] getInsts] {
-  set name [$inst getName]
-  if {[dict exists $cells_before $name] && [dict get $cells_before $name] eq [dict get $cells_repaired $name]
-      && [$inst getPlacementStatus] eq "PLACED"} {
-    $inst setPlacementStatus LOCKED
-    lappend locked $inst
-  }
-}
-detailed_placement
-foreach inst $locked {
-  $inst setPlacementStatus PLACED
-}
-check_placement -verbose
-global_connect
+# Rounds of repair and route
+# Repair sees extracted wires only on the nets that existed when the round began, and counts
+# the nets it makes with no wire at all, which left run 26 at setup -445 ps after an estimate
+# of +8 ps. Each round therefore repairs, legalizes and routes what changed, and the next one
+# repairs again on the newly extracted wires.
+for {set round 1} {$round <= $::env(ECO_ROUNDS)} {incr round} {
+  set round_cells [::eco_cells]
+  set round_nets [::eco_nets]
+  set repair_start [clock seconds]
+  global_route -start_incremental -allow_congestion
 
-set cells_after [::eco_cells]
-set nets_after [::eco_nets]
-set added 0
-set resized 0
-set moved 0
-set changed {}
-dict for {name cell} $cells_after {
-  if {![dict exists $cells_before $name]} {
-    incr added
-  } elseif {[lindex [dict get $cells_before $name] 0] ne [lindex $cell 0]} {
-    incr resized
-  } elseif {[dict get $cells_before $name] ne $cell} {
-    incr moved
-  } else {
-    continue
+  # Clock fixes ahead of repair, so that repair sees the new clock arrivals
+  if {$round == 1} {
+    ::eco_gate_enable_setup $::env(ECO_SETUP_SLACK_MARGIN)
+    if {$::env(TOP_ARRAY_DRIVERS) ne "rows"} {
+      ::eco_tile_rebalance 10
+    }
+    ::eco_port_register_skew clk $::env(ECO_PORT_SKEW_PS) BUFx2_ASAP7_75t_L 4
+    ::eco_clock_sink_slew $::env(ECO_CLOCK_SLEW_PS) 20 BUFx8_ASAP7_75t_L
+    ::eco_report "round 1 after the clock fixes, new nets without wire"
   }
-  foreach iterm [[[ord::get_db_block] findInst $name] getITerms] {
-    set net [$iterm getNet]
-    if {$net ne "NULL" && ![$net isSpecial]} {
-      dict set changed [$net getName] 1
+
+  repair_design -verbose
+  repair_timing -setup -setup_margin $::env(ECO_SETUP_SLACK_MARGIN) -repair_tns 100 -verbose
+  repair_timing -hold -setup_margin $::env(ECO_SETUP_SLACK_MARGIN) \
+    -hold_margin $::env(ECO_HOLD_SLACK_MARGIN) -verbose
+  # Slew and capacitance once more, on the nets that hold repair made or lengthened
+  repair_design -verbose
+  utl::info FLW 974 "ECO round $round: repair took [expr {[clock seconds] - $repair_start}] s"
+  ::eco_report "round $round after repair, new nets without wire"
+
+  # Legalize what repair added or resized. Cells more than ECO_NEIGHBOUR_UM from every such
+  # cell stay locked where they were routed; nearer ones may move by up to that much, so that
+  # a new buffer lands beside its nets instead of at the nearest free site beyond a locked row.
+  set cells_repaired [::eco_cells]
+  set placed {}
+  foreach inst [[ord::get_db_block] getInsts] {
+    set name [$inst getName]
+    if {![dict exists $round_cells $name] || [lindex [dict get $round_cells $name] 0] ne [lindex [dict get $cells_repaired $name] 0]} {
+      lappend placed [$inst getLocation]
     }
   }
-}
-set removed 0
-dict for {name cell} $cells_before {
-  if {![dict exists $cells_after $name]} {
-    incr removed
+  set reach [expr {$::env(ECO_NEIGHBOUR_UM) * [[ord::get_db_block] getDbUnitsPerMicron]}]
+  set grid {}
+  foreach point $placed {
+    dict lappend grid [expr {[lindex $point 0] / $reach}],[expr {[lindex $point 1] / $reach}] $point
   }
-}
-dict for {name terms} $nets_after {
-  if {![dict exists $nets_before $name] || [dict get $nets_before $name] ne $terms} {
-    dict set changed $name 1
-  }
-}
-utl::info FLW 975 "ECO: $added cells added, $removed removed, $resized resized, $moved moved by legalizing"
-
-# Route again only what changed
-set cleared 0
-foreach name [dict keys $changed] {
-  set net [[ord::get_db_block] findNet $name]
-  if {$net ne "NULL" && [$net getWire] ne "NULL"} {
-    odb::dbWire_destroy [$net getWire]
-    incr cleared
-  }
-}
-utl::info FLW 976 "ECO: [dict size $changed] nets changed, $cleared of them lose their wires"
-global_route -end_incremental -allow_congestion
-set unguided 0
-foreach name [dict keys $changed] {
-  set net [[ord::get_db_block] findNet $name]
-  if {$net ne "NULL" && [llength [$net getITerms]] + [llength [$net getBTerms]] > 1
-      && ![llength [$net getGuides]]} {
-    incr unguided
-  }
-}
-if {$unguided} {
-  utl::error FLW 980 "ECO: $unguided changed nets have no route guides"
-}
-
-set route_args ""
-append_env_var route_args dbProcessNode -db_process_node 1
-append_env_var route_args OR_SEED -or_seed 1
-append_env_var route_args OR_K -or_k 1
-append_env_var route_args VIA_IN_PIN_MIN_LAYER -via_in_pin_bottom_layer 1
-append_env_var route_args VIA_IN_PIN_MAX_LAYER -via_in_pin_top_layer 1
-append_env_var route_args DISABLE_VIA_GEN -disable_via_gen 0
-append_env_var route_args REPAIR_PDN_VIA_LAYER -repair_pdn_vias 1
-append_env_var route_args DETAILED_ROUTE_END_ITERATION -droute_end_iter 1
-append route_args " -verbose 1 -drc_report_iter_step 5"
-set drc_report $::env(REPORTS_DIR)/5_3_eco_drc.rpt
-set route_start [clock seconds]
-detailed_route -output_drc $drc_report -output_maze $::env(RESULTS_DIR)/eco_maze.log {*}$route_args
-if {![design_is_routed]} {
-  utl::error FLW 977 "ECO: the design has unrouted nets after detailed route"
-}
-set markers 0
-if {[file exists $drc_report]} {
-  set report [open $drc_report]
-  foreach line [split [read $report] \n] {
-    if {[string match "violation type:*" $line]} {
-      incr markers
+  set locked {}
+  foreach inst [[ord::get_db_block] getInsts] {
+    set name [$inst getName]
+    if {![dict exists $round_cells $name] || [dict get $round_cells $name] ne [dict get $cells_repaired $name]
+        || [$inst getPlacementStatus] ne "PLACED" || [$inst isBlock]} {
+      continue
+    }
+    lassign [$inst getLocation] x y
+    set near 0
+    foreach dx {-1 0 1} {
+      foreach dy {-1 0 1} {
+        set key [expr {$x / $reach + $dx}],[expr {$y / $reach + $dy}]
+        if {[dict exists $grid $key]} {
+          foreach point [dict get $grid $key] {
+            if {abs([lindex $point 0] - $x) <= $reach && abs([lindex $point 1] - $y) <= $reach} {
+              set near 1
+              break
+            }
+          }
+        }
+        if {$near} {
+          break
+        }
+      }
+      if {$near} {
+        break
+      }
+    }
+    if {!$near} {
+      $inst setPlacementStatus LOCKED
+      lappend locked $inst
     }
   }
-  close $report
-}
-utl::info FLW 978 "ECO: detailed route took [expr {[clock seconds] - $route_start}] s, $markers violations left"
-if {$markers} {
-  utl::warn FLW 979 "ECO: $markers detailed-route violations remain, see $drc_report"
+  detailed_placement -max_displacement $::env(ECO_NEIGHBOUR_UM)
+  foreach inst $locked {
+    $inst setPlacementStatus PLACED
+  }
+  check_placement -verbose
+  global_connect
+
+  set cells_after [::eco_cells]
+  set nets_after [::eco_nets]
+  set added 0
+  set resized 0
+  set moved 0
+  set changed {}
+  dict for {name cell} $cells_after {
+    if {![dict exists $round_cells $name]} {
+      incr added
+    } elseif {[lindex [dict get $round_cells $name] 0] ne [lindex $cell 0]} {
+      incr resized
+    } elseif {[dict get $round_cells $name] ne $cell} {
+      incr moved
+    } else {
+      continue
+    }
+    foreach iterm [[[ord::get_db_block] findInst $name] getITerms] {
+      set net [$iterm getNet]
+      if {$net ne "NULL" && ![$net isSpecial]} {
+        dict set changed [$net getName] 1
+      }
+    }
+  }
+  set removed 0
+  dict for {name cell} $round_cells {
+    if {![dict exists $cells_after $name]} {
+      incr removed
+    }
+  }
+  dict for {name terms} $nets_after {
+    if {![dict exists $round_nets $name] || [dict get $round_nets $name] ne $terms} {
+      dict set changed $name 1
+    }
+  }
+  utl::info FLW 975 "ECO round $round: $added cells added, $removed removed, $resized resized, $moved moved by legalizing"
+
+  # Route again only what changed
+  set cleared 0
+  foreach name [dict keys $changed] {
+    set net [[ord::get_db_block] findNet $name]
+    if {$net ne "NULL" && [$net getWire] ne "NULL"} {
+      odb::dbWire_destroy [$net getWire]
+      incr cleared
+    }
+  }
+  utl::info FLW 976 "ECO round $round: [dict size $changed] nets changed, $cleared of them lose their wires"
+  global_route -end_incremental -allow_congestion
+  set unguided 0
+  foreach name [dict keys $changed] {
+    set net [[ord::get_db_block] findNet $name]
+    if {$net ne "NULL" && [llength [$net getITerms]] + [llength [$net getBTerms]] > 1
+        && ![llength [$net getGuides]]} {
+      incr unguided
+    }
+  }
+  if {$unguided} {
+    utl::error FLW 980 "ECO: $unguided changed nets have no route guides"
+  }
+
+  set route_args ""
+  append_env_var route_args dbProcessNode -db_process_node 1
+  append_env_var route_args OR_SEED -or_seed 1
+  append_env_var route_args OR_K -or_k 1
+  append_env_var route_args VIA_IN_PIN_MIN_LAYER -via_in_pin_bottom_layer 1
+  append_env_var route_args VIA_IN_PIN_MAX_LAYER -via_in_pin_top_layer 1
+  append_env_var route_args DISABLE_VIA_GEN -disable_via_gen 0
+  append_env_var route_args REPAIR_PDN_VIA_LAYER -repair_pdn_vias 1
+  append_env_var route_args DETAILED_ROUTE_END_ITERATION -droute_end_iter 1
+  append route_args " -verbose 1 -drc_report_iter_step 5"
+  set drc_report $::env(REPORTS_DIR)/5_3_eco_drc_$round.rpt
+  set route_start [clock seconds]
+  detailed_route -output_drc $drc_report -output_maze $::env(RESULTS_DIR)/eco_maze.log {*}$route_args
+  if {![design_is_routed]} {
+    utl::error FLW 977 "ECO: the design has unrouted nets after detailed route"
+  }
+  set markers 0
+  if {[file exists $drc_report]} {
+    set report [open $drc_report]
+    foreach line [split [read $report] \n] {
+      if {[string match "violation type:*" $line]} {
+        incr markers
+      }
+    }
+    close $report
+  }
+  utl::info FLW 978 "ECO round $round: detailed route took [expr {[clock seconds] - $route_start}] s, $markers violations left"
+  if {$markers} {
+    utl::warn FLW 979 "ECO round $round: $markers detailed-route violations remain, see $drc_report"
+  }
+
+  ::eco_extract round$round
+  ::eco_report "round $round after route"
 }
 
-::eco_extract after
-::eco_report after
+
