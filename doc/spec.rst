@@ -997,6 +997,14 @@ deep from north to south, so that a chain walks each strip along its length and
 crosses the die between strips only where it must. Grouped by gate alone, top
 run 15's chains hopped from the south strip to the north one, and such a hop was
 its worst setup path at SS.
+Once the clock tree is built, ``flow/top/scan_reorder.tcl`` stitches chains 8
+to 10 again by clock-tree leaf: the flops of one leaf net follow each other, and
+the chain steps between leaves in an order that keeps both wire and the hold
+skew of each step small (2 um of wire counted for each ps of skew over 5 ps).
+Hops within one leaf need no hold buffer, while a hop between two leaves pays
+the derates on the clock paths that the two flops do not share. On top run
+20's tree this took the shift hops with negative hold at FF from 351 to 102 and
+the chains' wire from 15.72 to 14.88 mm (placement parasitics).
 Chains stay within one clock domain and do not end on the first stage of a
 synchronizer. SDFHx1 has only a QN output, so a chain inverts once per flop. In
 shift both clocks run at 100 MHz. The chains are stitched by the flow, so the
