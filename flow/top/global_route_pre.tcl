@@ -45,3 +45,21 @@ if {[info commands stock_repair_antennas] eq ""} {
     return 0
   }
 }
+
+# Legalizing after repair at global route
+# Repair buffers long nets where they run, and a buffer dropped over a tile stands more than
+# the legalizer's default reach (500 sites, 100 rows) from any row (run 30: wire10065,
+# DPL-0036). A failed pass is run again with the reach of the whole array.
+if {[info commands stock_detailed_placement] eq ""} {
+  rename detailed_placement stock_detailed_placement
+  proc detailed_placement {args} {
+    if {![catch {stock_detailed_placement {*}$args} message]} {
+      return
+    }
+    if {"-max_displacement" in $args} {
+      error $message
+    }
+    utl::warn FLW 955 "Legalizing failed ($message); again with a reach of 250 um."
+    stock_detailed_placement -max_displacement 250 {*}$args
+  }
+}
