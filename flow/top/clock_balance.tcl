@@ -3,7 +3,7 @@
 set block [ord::get_db_block]
 set db [ord::get_db]
 set dbu [$block getDbUnitsPerMicron]
-set_wire_rc -clock -layer M5
+set_wire_rc -clock -resistance [lindex $::env(TOP_CLOCK_WIRE_RC) 0] -capacitance [lindex $::env(TOP_CLOCK_WIRE_RC) 1]
 
 set root_net [[$block findBTerm clk] getNet]
 set gate [$block findInst u_array_clock_gate.u_icg]
@@ -272,7 +272,7 @@ proc mean_arrivals {tile_tree} {
       dict incr counts $kind
       dict set sums $kind [expr {[dict get $sums $kind] + $arrival}]
     }
-    set_wire_rc -clock -layer M5
+    set_wire_rc -clock -resistance [lindex $::env(TOP_CLOCK_WIRE_RC) 0] -capacitance [lindex $::env(TOP_CLOCK_WIRE_RC) 1]
   }
   set means {}
   dict for {kind count} $counts {

@@ -4,8 +4,8 @@ set block [ord::get_db_block]
 set db [ord::get_db]
 set dbu [$block getDbUnitsPerMicron]
 
-# The platform estimates clock wires at 51 ohm/um; the tree runs on M4 to M7.
-set_wire_rc -clock -layer M5
+# Clock wires as routed runs extract them (TOP_CLOCK_WIRE_RC), not the platform's 51 ohm/um
+set_wire_rc -clock -resistance [lindex $::env(TOP_CLOCK_WIRE_RC) 0] -capacitance [lindex $::env(TOP_CLOCK_WIRE_RC) 1]
 
 # The tree builder gets the top's registers and clock gates only. The array's clock gate and
 # the SRAMs are taken off the root now and hung on the built tree by clock_balance.tcl, the

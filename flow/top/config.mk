@@ -93,9 +93,12 @@ export CTS_BUF_LIST = BUFx4_ASAP7_75t_L BUFx8_ASAP7_75t_L BUFx12_ASAP7_75t_L
 # channel that holds its clock pin, delayed in the same way (channel, run 20); or one per tile
 # row at the west end of its channel, on an H up the west strip, held on M6 and M7 (rows).
 export TOP_ARRAY_DRIVERS ?= rows
-# Wire of the rows branch's wide M6/M7 rule per um (kohm, fF), an estimate: the default M6's
-# 11.9 ohm/um scaled by width (0.032 to 0.16 um), and about 0.25 fF/um
-export TOP_ARRAY_WIRE_RC ?= 0.0024 0.25
+# Clock wire per um (kohm, fF) for the tree's estimates. Run 28's routed clock nets over 40 um
+# (52 nets, 4.6 mm, mostly M4 and M5) extracted at 23.1 ohm/um and 0.163 fF/um, against M5's
+# 19.3 and 0.172 in the platform's layer RC. The rows branch extracted at 11.9 ohm/um and
+# 0.097 fF/um: the extraction rules give its 0.16 um M6 the default width's resistance.
+export TOP_CLOCK_WIRE_RC ?= 0.0231 0.163
+export TOP_ARRAY_WIRE_RC ?= 0.0119 0.097
 export PRE_CTS_TCL = $(PROJECT_ROOT)/flow/top/clock_tree.tcl
 # Clock gates whose registers span more than this (half perimeter, um) are copied per group
 export TOP_GATE_SPAN ?= 60

@@ -63,3 +63,28 @@ if {[info commands stock_detailed_placement] eq ""} {
     stock_detailed_placement -max_displacement 250 {*}$args
   }
 }
+
+# M6 kept for the array clock rows
+# Each row net of the array branch runs on M6 along the 2 um beside its tiles' north edges
+# (clock_guides.tcl). Above tile row 0 that band also carries the column feeder's wires down
+# to the tiles' north pins, and in run 28 their M6 jogs broke row 0's net every 8 um, so that
+# it hopped onto M4 for 90 um and its tiles came 30 to 47 ps later than row 1's. The global
+# router therefore gets almost no M6 in those bands.
+if {$::env(TOP_ARRAY_DRIVERS) eq "rows"} {
+  set block [ord::get_db_block]
+  set dbu [$block getDbUnitsPerMicron]
+  set tiles {}
+  foreach inst [$block getInsts] {
+    if {[regexp {^u_tile_r\d+_c\d+$} [$inst getName]]} {
+      lappend tiles [$inst getBBox]
+    }
+  }
+  set west [tcl::mathfunc::min {*}[lmap box $tiles {$box xMin}]]
+  set east [tcl::mathfunc::max {*}[lmap box $tiles {$box xMax}]]
+  foreach north [lsort -integer -unique [lmap box $tiles {$box yMax}]] {
+    set_global_routing_region_adjustment \
+      [list [expr {($west - 3 * $dbu) / double($dbu)}] [expr {$north / double($dbu)}] \
+        [expr {$east / double($dbu)}] [expr {($north + 2 * $dbu) / double($dbu)}]] \
+      -layer M6 -adjustment 0.9
+  }
+}
