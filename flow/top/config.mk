@@ -150,3 +150,5 @@ export ECO_CLOCK_SLEW_PS ?= 55
 # legalizing may move an unchanged cell that stands near a new or resized one (um)
 export ECO_ROUNDS ?= 2
 export ECO_NEIGHBOUR_UM ?= 5
+# Gated branches whose registers' mean lies further than this from the tiles' are set again (ps)
+export ECO_BRANCH_TOLERANCE_PS ?= 20

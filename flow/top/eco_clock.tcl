@@ -324,3 +324,142 @@ proc ::eco_tile_rebalance {tolerance_ps} {
     $earliest $latest $added]
 }
 set ::eco_tile_cells 0
+
+# Gated branches on extracted wires
+# The tree stage balances the gated branches on estimated wire, and routing moves them apart
+# again: in top run 28 the copies of u_op_queue's buffer gate reached their registers at 600
+# to 620 ps while most of the top's registers stood at 460 to 500 ps, and some of those late
+# branches carried delay buffers from that balance. Each branch whose registers' mean lies
+# more than TOLERANCE ps from the tiles' register mean (pin arrival plus the longest path of
+# the tile's tree in its slow view) loses delay buffers from the head of its chain when late,
+# or gains cells there when early, at about STEP ps a cell and at most six.
+proc ::eco_tile_tree_ps {} {
+  set text [read [open $::env(TILE_SLOW_LIB)]]
+  set pattern {timing_type : max_clock_tree_path;\s*cell_rise\(scalar\) \{\s*values\("([0-9.]+)"\)}
+  if {![regexp $pattern $text -> value]} {
+    utl::error FLW 984 "ECO: no max_clock_tree_path in $::env(TILE_SLOW_LIB)"
+  }
+  return $value
+}
+
+proc ::eco_branch_rebalance {tolerance_ps step_ps cell} {
+  set block [ord::get_db_block]
+  set tile_tree [::eco_tile_tree_ps]
+  set tile_sum 0.0
+  set tiles 0
+  foreach inst [$block getInsts] {
+    if {[regexp {^u_tile_r\d+_c\d+$} [$inst getName]]} {
+      set tile_sum [expr {$tile_sum + [::eco_arrival [get_pins [$inst getName]/clk]] + $tile_tree}]
+      incr tiles
+    }
+  }
+  if {!$tiles} {
+    utl::error FLW 985 "ECO: no tile clock pins"
+  }
+  set target [expr {$tile_sum / $tiles}]
+
+  set master [[ord::get_db] findMaster $cell]
+  set removed 0
+  set added 0
+  set late 0
+  set early 0
+  foreach gate [$block getInsts] {
+    if {![string match ICG* [[$gate getMaster] getName]] || [$gate getName] eq "u_array_clock_gate.u_icg"} {
+      continue
+    }
+    set head [[$gate findITerm GCLK] getNet]
+    if {$head eq "NULL"} {
+      continue
+    }
+
+    # Delay chain at the gate's output: single-load nets into clkdelay buffers
+    set chain {}
+    set net $head
+    while {1} {
+      set loads {}
+      foreach iterm [$net getITerms] {
+        if {[$iterm isInputSignal]} {
+          lappend loads $iterm
+        }
+      }
+      if {[llength $loads] != 1 || ![string match clkdelay* [[[lindex $loads 0] getInst] getName]]} {
+        break
+      }
+      set buffer [[lindex $loads 0] getInst]
+      lappend chain $buffer
+      set net [[$buffer findITerm Y] getNet]
+    }
+
+    # Registers below the gate
+    set sum 0.0
+    set count 0
+    set front [list $head]
+    while {[llength $front]} {
+      set front [lassign $front net]
+      foreach iterm [$net getITerms] {
+        if {![$iterm isInputSignal]} {
+          continue
+        }
+        set inst [$iterm getInst]
+        set name [[$inst getMaster] getName]
+        if {[string match BUF* $name] || [string match INV* $name]} {
+          set output [[$inst findITerm Y] getNet]
+          if {$output ne "NULL"} {
+            lappend front $output
+          }
+        } elseif {![[$inst getMaster] isBlock] && ![string match ICG* $name]} {
+          set sum [expr {$sum + [::eco_arrival [get_pins [$inst getName]/[[$iterm getMTerm] getName]]]}]
+          incr count
+        }
+      }
+    }
+    if {!$count} {
+      continue
+    }
+    set offset [expr {$sum / $count - $target}]
+    if {abs($offset) <= $tolerance_ps} {
+      continue
+    }
+
+    if {$offset > 0} {
+      incr late
+      set cut [expr {min([llength $chain], int(round($offset / $step_ps)))}]
+      foreach buffer [lrange $chain 0 [expr {$cut - 1}]] {
+        set input [[$buffer findITerm A] getNet]
+        set output [[$buffer findITerm Y] getNet]
+        [$buffer findITerm A] disconnect
+        [$buffer findITerm Y] disconnect
+        foreach iterm [$output getITerms] {
+          $iterm disconnect
+          $iterm connect $input
+        }
+        odb::dbInst_destroy $buffer
+        odb::dbNet_destroy $output
+        incr removed
+      }
+    } else {
+      incr early
+      lassign [$gate getLocation] x y
+      for {set k 0} {$k < min(6, int(round(-$offset / $step_ps)))} {incr k} {
+        set name clkdelay_eco[incr ::eco_branch_cells]
+        set buffer [odb::dbInst_create $block $master $name]
+        set net [odb::dbNet_create $block ${name}_out]
+        $net setSigType CLOCK
+        foreach iterm [$head getITerms] {
+          if {[$iterm isInputSignal]} {
+            $iterm disconnect
+            $iterm connect $net
+          }
+        }
+        [$buffer findITerm A] connect $head
+        [$buffer findITerm Y] connect $net
+        $buffer setLocation $x $y
+        $buffer setPlacementStatus PLACED
+        incr added
+      }
+    }
+  }
+  utl::info FLW 986 [format "ECO: gated branches against the tiles' %.1f ps: %d late lose %d delay cells, %d early gain %d" \
+    $target $late $removed $early $added]
+}
+set ::eco_branch_cells 0
