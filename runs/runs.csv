@@ -52,3 +52,5 @@ top_r20,top,signoff,-0.137,,-0.037,,0,,SIGNOFF OPEN: slack clocks electrical ir 
 top_r24,top,eco,-0.1676,-7.024,-0.122,355,0,,ECO with every wire taken off and routed anew from run 20; estimate after repair +8.1/+10 ps; stage's own extraction after the new route; not in the flow
 top_r25,top,eco,,,,,,,incremental ECO route with extraction in the stage's session: 500128 violations at 20% of the first pass; stopped
 top_r26,top,eco,-1.1483,-4.539,-0.0871,,1,,incremental ECO route; extraction in a second session; stage's own extraction; 1 router violation left; skew 286 ps; tiles 148 ps apart; hold buffers 16.66%
+top_r27,top,grt,,,,,,,rows array branch without clock gate copies; stopped in global route
+top_r28,top,final,-0.123,-7.772,-0.0581,113,0,4053.3,rows array branch held on M6/M7 and 87 clock gate copies on run 20's placement; flat SS setup and FF hold; skew 233 ps insertion 620 ps neighbouring tiles 47 ps; hold buffers 4.53%; sign-off not run
