@@ -152,3 +152,5 @@ export ECO_ROUNDS ?= 2
 export ECO_NEIGHBOUR_UM ?= 5
 # Gated branches whose registers' mean lies further than this from the tiles' are set again (ps)
 export ECO_BRANCH_TOLERANCE_PS ?= 20
+# Registers of clk further than this ahead of the tiles' register mean get clock-pin buffers (ps)
+export ECO_EARLY_PS ?= 50

@@ -14,7 +14,7 @@
 # The route stage clears the flow's slack margins from the environment, so config.mk hands
 # them over under names of their own.
 foreach name {ECO_SETUP_SLACK_MARGIN ECO_HOLD_SLACK_MARGIN ECO_PORT_SKEW_PS ECO_CLOCK_SLEW_PS \
-  ECO_ROUNDS ECO_NEIGHBOUR_UM ECO_BRANCH_TOLERANCE_PS TILE_SLOW_LIB RCX_RULES CORNERS FASTROUTE_TCL} {
+  ECO_ROUNDS ECO_NEIGHBOUR_UM ECO_BRANCH_TOLERANCE_PS ECO_EARLY_PS TILE_SLOW_LIB RCX_RULES CORNERS FASTROUTE_TCL} {
   if {![env_var_exists_and_non_empty $name]} {
     utl::error FLW 970 "ECO: $name is not set"
   }
@@ -125,6 +125,7 @@ for {set round 1} {$round <= $::env(ECO_ROUNDS)} {incr round} {
     }
     if {$::env(TOP_ARRAY_DRIVERS) eq "rows"} {
       ::eco_branch_rebalance $::env(ECO_BRANCH_TOLERANCE_PS) 25 BUFx4_ASAP7_75t_L
+      ::eco_early_registers $::env(ECO_EARLY_PS) BUFx2_ASAP7_75t_L 3
     }
     ::eco_port_register_skew clk $::env(ECO_PORT_SKEW_PS) BUFx2_ASAP7_75t_L 4
     ::eco_clock_sink_slew $::env(ECO_CLOCK_SLEW_PS) 20 BUFx8_ASAP7_75t_L

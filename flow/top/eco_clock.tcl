@@ -337,7 +337,7 @@ proc ::eco_tile_tree_ps {} {
   set text [read [open $::env(TILE_SLOW_LIB)]]
   set pattern {timing_type : max_clock_tree_path;\s*cell_rise\(scalar\) \{\s*values\("([0-9.]+)"\)}
   if {![regexp $pattern $text -> value]} {
-    utl::error FLW 984 "ECO: no max_clock_tree_path in $::env(TILE_SLOW_LIB)"
+    utl::error FLW 956 "ECO: no max_clock_tree_path in $::env(TILE_SLOW_LIB)"
   }
   return $value
 }
@@ -354,7 +354,7 @@ proc ::eco_branch_rebalance {tolerance_ps step_ps cell} {
     }
   }
   if {!$tiles} {
-    utl::error FLW 985 "ECO: no tile clock pins"
+    utl::error FLW 957 "ECO: no tile clock pins"
   }
   set target [expr {$tile_sum / $tiles}]
 
@@ -459,7 +459,51 @@ proc ::eco_branch_rebalance {tolerance_ps step_ps cell} {
       }
     }
   }
-  utl::info FLW 986 [format "ECO: gated branches against the tiles' %.1f ps: %d late lose %d delay cells, %d early gain %d" \
+  utl::info FLW 958 [format "ECO: gated branches against the tiles' %.1f ps: %d late lose %d delay cells, %d early gain %d" \
     $target $late $removed $early $added]
 }
 set ::eco_branch_cells 0
+
+# Early registers
+# After the branches, single registers can still stand well ahead of the tiles (run 28: the
+# feeder's enable registers at 387 to 440 ps against tiles at 422 to 529 ps). Each register
+# of clk more than LIMIT ps ahead of the tiles' register mean gets buffers on its own clock
+# pin, one at a time, until it is within LIMIT or has MAX_BUFFERS.
+proc ::eco_early_registers {limit_ps cell max_buffers} {
+  set block [ord::get_db_block]
+  set tile_tree [::eco_tile_tree_ps]
+  set tile_sum 0.0
+  set tiles 0
+  foreach inst [$block getInsts] {
+    if {[regexp {^u_tile_r\d+_c\d+$} [$inst getName]]} {
+      set tile_sum [expr {$tile_sum + [::eco_arrival [get_pins [$inst getName]/clk]] + $tile_tree}]
+      incr tiles
+    }
+  }
+  set target [expr {$tile_sum / max(1, $tiles)}]
+  set index 0
+  set moved 0
+  foreach pin [::eco_register_clock_pins] {
+    set clocks [get_property $pin clocks]
+    if {[llength $clocks] != 1 || [get_full_name $clocks] ne "clk"} {
+      continue
+    }
+    set arrival [get_property $pin arrival_max_rise]
+    if {$target - $arrival <= $limit_ps} {
+      continue
+    }
+    set count 0
+    while {$target - $arrival > $limit_ps && $count < $max_buffers} {
+      set net [get_full_name [get_nets -of_objects $pin]]
+      insert_buffer -buffer_cell $cell -net $net -load_pins [list [get_full_name $pin]] \
+        -location [lmap v [::eco_pin_xy $pin] {expr {double($v) / [$block getDbUnitsPerMicron]}}] \
+        -buffer_name eco_early_$index -net_name eco_early_net_$index
+      incr index
+      incr count
+      set arrival [get_property $pin arrival_max_rise]
+    }
+    incr moved
+  }
+  utl::info FLW 959 [format "ECO: %d registers more than %.0f ps ahead of the tiles' %.1f ps took %d buffers" \
+    $moved $limit_ps $target $index]
+}
