@@ -697,9 +697,10 @@ Row nets                     168 um of M6 east along the channel, past the west
 
 The H up the west strip makes the four row drivers equal by construction, and
 the four row nets have the same shape and load. Within a row the east tile is
-later than the west one by the delay of 112 um of the row net, an estimated 3
-to 5 ps at SS with the wide wire below (the routed figure is in the run
-records). The branch itself has no delay cell, and the buffers that the balance
+later than the west one by the delay of 112 um of the row net: 15 to 20 ps at
+SS once routed and extracted (top run 28), not the 3 to 5 ps that the wide wire
+below was expected to give, because the extraction rules give the 0.16 um M6
+the default width's resistance (11.9 ohm/um). The branch itself has no delay cell, and the buffers that the balance
 step may put ahead of the array gate are shared by all eight tiles.
 
 The routers cannot be left to choose the wires. In top run 20 the global router
@@ -709,16 +710,21 @@ spread over about 200 ps before any balancing. After global route the flow
 therefore replaces the branch's route guides with its own
 (``flow/top/clock_guides.tcl``): one M7 guide up the west strip for each net of
 the H, one M6 guide along the bottom 2 um of the channel for each row, and a
-stack of guides from each pin's layer up to the trunk. The detailed router
-routes inside its guides, so the trunks run on the planned layers. It still
+stack of guides from each pin's layer up to the trunk. In the band above tile
+row 0 the column feeder's wires come down to the tiles' north pins, and their M6
+jogs broke row 0's net every 8 um in top run 28, so the global router gets
+almost no M6 in the rows' bands (a region adjustment of 0.9 there). The detailed
+router routes inside its guides, so the trunks run on the planned layers. It still
 picks the track, and it may leave a guide to clear a violation, so the routed
 branch is checked (``make check-array-branch``, which reads the final DEF: each
 net must have 90% of its wire and 90% of its pin span on its trunk layer, and
 the wide rule).
 
 On M6 and M7 the branch nets take a wide rule of 0.16 um width and 0.072 um
-spacing, the kit's next legal width after the default 0.032 um, which cuts the
-row net's resistance about fivefold. Below M6 the kit's width tables allow only
+spacing, the kit's next legal width after the default 0.032 um. Drawn, it has a
+fifth of the default wire's resistance, but the extraction that timing and
+sign-off use does not see that (see above), so in the timed view the rule only
+spaces the branch from its neighbours. Below M6 the kit's width tables allow only
 the default and much wider wires, so the rule leaves M1 to M5 at the default.
 The rule is assigned after global route, so the global router, which drops
 such a rule net by net where it meets overflow, never sees it. No driver stands
@@ -852,9 +858,9 @@ Shortfall                                   10 to 15
 =========================================== ==========
 
 Within a row the east tile's clock pin comes after the west tile's by the
-delay of 112 um of the 0.16 um M6 row net, an estimated 3 to 5 ps, so a hop
-from a west tile into its east neighbour has that much less hold. This term
-sits inside the 20 ps allowed between neighbouring tiles.
+delay of 112 um of the row net, 15 to 20 ps at SS in top run 28, so a hop from
+a west tile into its east neighbour has that much less hold. This term sits
+inside the 20 ps allowed between neighbouring tiles, with little to spare.
 
 Each tile input therefore carries its hold margin inside the tile, as a delay
 cell on each of the 334 bus and read-chain inputs and on ``sync_rst_n`` and the
