@@ -221,8 +221,8 @@ that covers it.
      - Major
      - The rule sets only M6 and M7, at the next legal width of 0.16 um with
        its 0.072 um spacing, and leaves M1 to M5 at the default.
-     - Top run 28's detailed route (violations on the branch nets) and
-       ``make check-array-branch``.
+     - Top run 28: the detailed route ended clean and every branch net carries
+       the rule (``make check-array-branch``).
    * - C2
      - The insertion budget counted only the path to the tile registers, but
        the balance step pulls the tiles to the top registers' mean. With the
@@ -252,10 +252,13 @@ that covers it.
        hold on row-bus hops into the east tile at FF: about 17 ps at default
        width.
      - Major
-     - The wide M6 rule (C1) cuts it to an estimated 3 to 5 ps, which is
-       listed as a fixed term under Hold between tiles.
-     - ``make check-clock-tree`` (neighbouring tiles) and flat hold at FF on
-       the tile-to-tile paths.
+     - The wide M6 rule (C1) was to cut it to an estimated 3 to 5 ps. It did
+       not: the extraction gives the wide wire the default resistance, and top
+       run 28 has the east tiles 15 to 20 ps late. The term is listed under
+       Hold between tiles. Open: a T-shaped row net (trunk to the middle, equal
+       legs) would match the two by construction.
+     - Top run 28, ``make check-clock-tree`` (15.4 to 20.0 ps east to west in
+       rows 1 to 3) and flat hold at FF (tile to tile +67.6 ps).
    * - C5
      - Nothing in the rows branch marked its buffers fixed or its nets
        untouchable, so later legalizing and repair could move the buffers or
@@ -271,8 +274,12 @@ that covers it.
        the channels of rows 1 to 3.
      - Minor
      - Every row's M6 guide is the 2 um beside the tile's edge, inside the
-       band that the power grid keeps clear.
-     - ``make check-clock-tree`` (row 0 against row 1).
+       band that the power grid keeps clear. That was not enough: in top run 28
+       the feeder's M6 jogs broke row 0's net, which hopped onto M4 for about
+       90 um, and row 0's tiles came 30 and 47 ps after row 1's. The global
+       router now gets almost no M6 in the rows' bands.
+     - Top run 28 (the miss), top run 31 (the fix), ``make check-clock-tree``
+       and ``make check-array-branch``.
    * - C7
      - The guide step picked row nets by name and never looked at the power
        landings on M7 under the M9 straps.
