@@ -414,6 +414,11 @@ estimate_parasitics -placement
 # The skew left inside the large branches costs several thousand hold buffers, over the
 # resizer's default cap of 20% of the instances.
 source $::env(PROJECT_ROOT)/flow/common/repair_cells.tcl
+
+# The gate copies share their gate's enable and test enable, so those nets now reach across
+# the strips (run 29: 1.4 ns of slew at u_op_queue.u_buffer_gate.u_icg_20/SE), and the new
+# scan order lengthens some shift nets. Placement's repair ran before both.
+repair_design -verbose
 repair_timing_helper -max_buffer_percent 45
 
 detailed_placement
