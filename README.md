@@ -14,22 +14,28 @@ everything seen at the ports in [doc/interface.rst](doc/interface.rst).
 
 **Status: not signed off.** Both levels are built at full size. The tile
 (above) is routed and its own `signoff run` gives SIGNOFF PASS (tile run 4,
-figures in runs/signoff.csv). `make signoff` has run to its end from a clean
-checkout of commit 481b87d ([runs/make_signoff_1.rst](runs/make_signoff_1.rst),
-3 h 51 min): it rebuilt both levels to GDS, the tile passed `signoff` and its
-own checks, and the top gave SIGNOFF OPEN with top run 20's figures to the last
-digit: 25 checks pass, DRC among them, and slack (setup -137 ps, hold -37 ps at
-SS), clocks, electrical and IR drop are open, each a row of
-[signoff/pending](signoff/pending). Four own checks fail (top hold buffer area,
-flat timing at both corners, clock skew and insertion), each a pending row too.
+figures in runs/signoff.csv); its timing views are now written from an SDC
+without `set_driving_cell`, one corner a session. The top of record is top run
+29 ([runs/top_r29.rst](runs/top_r29.rst)), a full build with a new power grid,
+a new clock structure and scan chains ordered by clock-tree leaf. Its sign-off
+(run with `--out`, not recorded) gives SIGNOFF FAIL on one detailed-route
+marker at a tile's edge; IR drop now passes (VDD 1.92%, VSS 2.72% against
+2.75%), and slack (setup -158 ps at SS, hold -35/-33 ps at SS/FF), clocks and
+electrical are open, each a row of [signoff/pending](signoff/pending). The top's
+hold buffer area passes (4.88%); flat timing at both corners, the clock tree
+(skew 235.3 ps, insertion 619.9 ps) and the array branch check fail, each a
+pending row too. `make signoff` last ran end to end from a clean checkout at
+commit 481b87d ([runs/make_signoff_1.rst](runs/make_signoff_1.rst)), before
+these changes.
 
-The top's flow has a timing ECO on the routed database (`flow/top/eco.tcl`,
-described in the specification's "Timing ECO on the routed top"). It is off by
-default (`TOP_ECO=1` turns it on): its first form, which routed the whole design
-again, made timing worse (top run 24), and its present form, which routes only
-the changed nets, kept the old wires but left one router violation, a -1.1 ns
-scan path over a detoured new net, hold -74.5/-87.1 ps at SS/FF and tile clock
-pins up to 148 ps apart (top run 26, the stage's own extraction and own checks).
+The array's clock branch is an H of row drivers held on M6 and M7 by the flow's
+own route guides, and clock gates whose registers spread over more than 60 um
+are copied per group of registers (the specification's Clocking section, runs
+28 and 29): the latest register moved from 790 to 620 ps and hold buffers from
+11.65% to 4.88% of the top's cell area. The top's flow has a timing ECO on the
+routed database (`flow/top/eco.tcl`), now in rounds with gated-branch and
+early-register clock steps; it is off by default (`TOP_ECO=1`), and its first
+run on run 29 was stopped in its detailed route for time.
 
 **RTL freeze.** The RTL is frozen from commit f1d1ff5 on. Later changes need a
 reason from a report, a review or a failing test. At the freeze:
@@ -65,23 +71,24 @@ reason from a report, a review or a failing test. At the freeze:
 | Top cells at first synthesis | about 14,000 (ceiling 28,000) | 22,053 | top run 11 |
 | Top placed setup slack at SS | within 47 ps of 0 | no violation | top run 16 (run 12: +23.5 ps) |
 | Top setup slack after the clock tree, placement parasitics | at least 0 | 0 (no violation), hold +1.1 ps | top run 16 |
-| Top global-route overflow | none left for detailed route | 292 | top run 20 (run 16: 120) |
-| Top detailed route | clean | 0 violations | top run 20 |
-| Top setup slack at SS, routed and extracted | at least 0 | -137 ps (409 endpoints) | top run 20, `signoff` |
-| Top hold slack, routed and extracted | at least 0 | -37 ps at SS, -35 ps at FF | top run 20, `signoff` |
-| Whole-array flat timing at SS, both levels' SPEF | at least 0 | setup -136.9 ps, hold -30.1 ps; tile to tile setup +361.9 ps, hold +100.3 ps | top run 20, `make check-flat-timing` |
-| Clock insertion delay at SS | at most 595 ps | 790.3 ps | top run 20, `make check-clock-tree`, routed |
-| Clock skew over all registers at SS | at most 100 ps | 249.2 ps | top run 20, `make check-clock-tree`, routed |
-| Skew between neighbouring tiles | goal 20 ps | 51.7 ps | top run 20, `make check-clock-tree`, routed |
-| Top hold buffer area | under 8% | 11.65% | top run 20, `make check-cell-mix` |
-| Top SLVT share | at most 25% | 0.05% | top run 20, `make check-cell-mix` |
-| Top static IR drop (share of 3%) | 2.75% | VDD 4.06%, VSS 8.59% | top run 20, `signoff` |
-| Top slew and capacitance | Liberty and 320 ps | 143 pins over the slew limit, none over capacitance | top run 20, `signoff` |
+| Top global-route overflow | none left for detailed route | 574 | top run 29 (run 20: 292) |
+| Top detailed route | clean | 1 M4 spacing marker at a tile's edge | top run 29 (run 20: 0) |
+| Top setup slack at SS, routed and extracted | at least 0 | -158 ps (173 endpoints) | top run 29, `signoff` |
+| Top hold slack, routed and extracted | at least 0 | -35 ps at SS, -33 ps at FF | top run 29, `signoff` |
+| Whole-array flat timing at SS, both levels' SPEF | at least 0 | setup -230.7 ps, hold -35.0 ps; tile to tile setup +396.0 ps, hold +156.3 ps | top run 29, `make check-flat-timing` |
+| Clock insertion delay at SS | at most 595 ps | 619.9 ps | top run 29, `make check-clock-tree`, routed |
+| Clock skew over all registers at SS | at most 100 ps | 235.3 ps | top run 29, `make check-clock-tree`, routed |
+| Skew between neighbouring tiles | goal 20 ps | 51.0 ps (rows 1 to 3 within 20 ps) | top run 29, `make check-clock-tree`, routed |
+| Top hold buffer area | under 8% | 4.88% | top run 29, `make check-cell-mix` |
+| Top SLVT share | at most 25% | 0.05% | top run 29, `make check-cell-mix` |
+| Top static IR drop (share of 3%) | 2.75% | VDD 1.92%, VSS 2.72% | top run 29, `signoff` |
+| Top slew and capacitance | Liberty and 320 ps | 485 pins over the slew limit, 3 over capacitance | top run 29, `signoff` |
 | Top DRC | clean | clean in the rules judged (run 15: 920 markers of M7.W.2) | top run 20, `signoff` |
-| Top LVS, routing, equivalence, gate simulation | clean | pass | top run 20, `signoff` |
-| Top scan chains | shift through every chain | 11 chains, 19,758 flops | top run 20, `make check-scan` |
+| Top LVS, equivalence, gate simulation | clean | pass | top run 29, `signoff` |
+| Top routing | clean | 1 M4 spacing marker | top run 29, `signoff` |
+| Top scan chains | shift through every chain | 11 chains, 19,750 scan flops and 8 entry registers | top run 20, `make check-scan` (corrected count) |
 | Top die area (goal, outline frozen with the RTL) | at most 85,145 um2 | 85,141 um2 (267.462 x 318.330 um) | top run 20 |
-| Top channels | 4 to 10 um, empty | 4.032 um, empty, utilization 53.1% | top run 20, `make check-channels` |
+| Top channels | 4 to 10 um, empty | 4.032 um, empty, utilization 52.2% | top run 29, `make check-channels` |
 
 Figures marked as estimates come from placement parasitics, before routing.
 Top timing and power figures on paths and cells that touch the SRAMs rest on
@@ -117,7 +124,8 @@ and the project's own checks: scan shift (`check-scan`), hold buffer area and
 SLVT share (`check-cell-mix`), floorplan and twin pins (`tile-check-floorplan`,
 `top-check`), channels (`check-channels`), flat timing of the whole array at
 each corner (`check-flat-timing`), clock skew and insertion delay
-(`check-clock-tree`) and the reset simulation (`check-reset-xsim`). Each own
+(`check-clock-tree`), the array clock branch's routed wires
+(`check-array-branch`) and the reset simulation (`check-reset-xsim`). Each own
 check prints one verdict line and was seen failing on a bad input in
 tests/cases/.
 
@@ -128,7 +136,10 @@ with an error while any own check fails.
 
 Stages have their own targets (`make tile-synth`, `tile-place`, `tile-cts`,
 `tile-route`, `tile-final`, `tile-abstract`, `top-synth`, `top-place`,
-`top-cts`, `top-route`, `top-final`). Build results go to `build/`, which is
+`top-cts`, `top-route`, `top-final`), and `make handoff` writes the views for
+the cluster's integrator (GDS, LEF, Liberty per corner, netlists, SPEF, SDC per
+mode) from the routed databases of both levels and reads each back
+([doc/integration.rst](doc/integration.rst)). Build results go to `build/`, which is
 best made a link to a folder under `/var/cache`. Tracked files keep the date at
 which the build folder first saw their content (`scripts/restore_dates.py`), so
 a new checkout does not redo finished stages.
