@@ -945,6 +945,17 @@ from a macro in y, past the 2.1 um that the grid keeps clear around each tile,
 so that the first row above the array has a rail that the strip's M5 straps
 reach.
 
+The tile rows stand 58.032 um apart, which is not a whole number of the tiles'
+5.4 um supply pitch, so the grid takes its strap phase from each tile row in
+turn: each row owns the band of the die out to the channel midpoints, and the
+strips' M6 straps and the M8 straps in that band follow that row's bars. With
+one phase for the whole die, pdngen left M8 out over three of the four rows and
+over the west strip beside them (top run 20), and the west strip's VSS current
+ran 20 to 45 um along M9 to its nearest feed points. M8 and M9 straps are 2.0 um
+wide, with the M9 centres kept under the feed points, and the SRAMs get M5
+straps at 2.5 times the strips' density down to their M4 supply bars. The drop
+by segment, before and after, is in ``runs/top_ir_grid.rst``.
+
 IR drop
 ~~~~~~~
 
@@ -968,9 +979,11 @@ this kit gave 1.3 to 2.7% depending on the feed points, so the mesh's strap
 width and pitch are set to hold it at 2.75%.
 
 The top's sign-off adds the measured power of each tile at its pins, taken
-from the tile's run, so the mesh is sized and checked for the total of top
-cells, SRAMs and tiles. The tile's power figure will come from the workload run once
-the tile is routed.
+from the tile's run (11.36 mW, tile run 4), so the mesh is sized and checked
+for the total of top cells, SRAMs and tiles. Top run 29 drops 1.92% (13.5 mV) on
+VDD and 2.72% (19.1 mV) on VSS, inside the top's 2.75%, and the tile 0.124%
+(tile run 4) inside its 0.25%. The SRAMs' 6 mW each rests on their typical-only
+view and is an estimate.
 
 DFT
 ---
