@@ -890,8 +890,13 @@ them at both corners, and in this order:
    from an input port has the port's budget counted from the registers' mean
    arrival, while its gate is clocked some 400 ps before that mean
    (``u_issue_gate`` at -34.7 ps on run 20);
-#. balances the tile clock pins again, with BUFx2 cells at the head of each
-   early tile's delay chain until it is within 10 ps of the latest;
+#. with the rows branch, sets the gated branches again against the tiles'
+   register mean (pin arrival plus the tile's longest tree path): a branch
+   more than 20 ps late loses delay buffers from the head of its chain, one
+   more than 20 ps early gains BUFx4 cells there, at about 25 ps each; and a
+   register more than 50 ps ahead of that mean gets BUFx2 cells on its own
+   clock pin. With the older channel drivers, it balances the tile clock pins
+   again with BUFx2 cells at the head of each early tile's delay chain;
 #. puts BUFx2 cells ahead of the clock pin of each port register more than
    35 ps ahead of the port registers' mean (the limit is 47 ps; on run 20 the
    flow's arrivals read about 6% above sign-off's, 546 against 515 ps at
@@ -901,10 +906,21 @@ them at both corners, and in this order:
    that slew, ends at a buffer input;
 #. repairs slew, setup (10 ps margin) and hold (10 ps margin), and slew once
    more after hold;
-#. legalizes only the new and resized cells, takes the wires off the nets whose
-   pins changed or moved, and routes those again: the global router in its
-   incremental mode, from the guides that the route stage left in the
+#. legalizes the new and resized cells, with the cells within 5 um of them
+   free to move by up to 5 um and all others locked, takes the wires off the
+   nets whose pins changed or moved, and routes those again: the global router
+   in its incremental mode, from the guides that the route stage left in the
    database, and then the detailed router, which keeps every other wire.
+
+Repair sees extracted wire only on the nets that existed when it began, and
+counts the nets it makes with no wire at all, so the stage runs in rounds (two
+by default): each round's repair reads the wires that the round before
+extracted. On top run 29 the extraction before repair read setup -157.8 ps and
+hold -35.0/-33.1 ps at SS/FF, the same as sign-off's; the clock steps took 150
+delay cells out of 127 late branches, and repair estimated setup +15.6 ps and
+hold +10.0 ps with 57 slew misses. Its first detailed route stood at 11,721
+violations after the first pass (5,439 nets had lost their wires) and was
+stopped for time, so the rounds have no routed result yet.
 
 Two other ways failed. A full global route ahead of the detailed router made
 that router lay a second route over the kept wires (about 530,000 violations at
