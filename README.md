@@ -15,7 +15,8 @@ everything seen at the ports in [doc/interface.rst](doc/interface.rst).
 **Status: not signed off.** Both levels are built at full size. The tile
 (above) is routed and its own `signoff run` gives SIGNOFF PASS (tile run 4,
 figures in runs/signoff.csv); its timing views are now written from an SDC
-without `set_driving_cell`, one corner a session. The top of record is top run
+without `set_driving_cell`, one corner a session, and `signoff run` on tile run
+4 with those views gives SIGNOFF PASS again. The top of record is top run
 29 ([runs/top_r29.rst](runs/top_r29.rst)), a full build with a new power grid,
 a new clock structure and scan chains ordered by clock-tree leaf. Its sign-off
 (run with `--out`, not recorded) gives SIGNOFF FAIL on one detailed-route
