@@ -58,3 +58,4 @@ top_r29,top,signoff,-0.158,-5.15,-0.035,574,1,4057.2,full build at b477005: new 
 top_r29e,top,eco,,,,,,,ECO in two rounds on run 29: before repair -157.8/-35.0 ps as sign-off; estimate after repair +15.6/+10.0 ps; route stopped at 11721 violations after the first pass for time
 top_r30,top,grt,,,,,,,repair at global route on run 29's tree: stopped on DPL-0036 (a repair buffer over a tile); legalizing then got a wider reach; relaunched and stopped for time
 tile_r4,tile,signoff,,,,,,,tile run 4's database signed off again with its timing views rewritten without set_driving_cell: SIGNOFF PASS (28 passed)
+top_r31,top,route,,,,,,,tree onward from run 29's placement with the M6 bands kept for the rows and the extracted clock wire in the estimates; tiles balanced to the top at 480 ps with two buffers ahead of the array gate; tree-stage hold repair 331 buffers (run 29: 2715); detailed route stopped at 3330 violations in its second pass for time
