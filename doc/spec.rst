@@ -996,9 +996,10 @@ width and pitch are set to hold it at 2.75%.
 
 The top's sign-off adds the measured power of each tile at its pins, taken
 from the tile's run (11.36 mW, tile run 4), so the mesh is sized and checked
-for the total of top cells, SRAMs and tiles. Top run 29 drops 1.92% (13.5 mV) on
-VDD and 2.72% (19.1 mV) on VSS, inside the top's 2.75%, and the tile 0.124%
-(tile run 4) inside its 0.25%. The SRAMs' 6 mW each rests on their typical-only
+for the total of top cells, SRAMs and tiles. Top run 29 drops 2.25% (15.7 mV) on
+VDD, inside the top's 2.75%, and 2.86% (20.0 mV) on VSS, over it, at the
+south-west result SRAM, which sits 30 to 45 um of M8 from its nearest VSS feed
+points. The tile drops 0.124% (tile run 4), inside its 0.25%. The SRAMs' 6 mW each rests on their typical-only
 view and is an estimate.
 
 DFT

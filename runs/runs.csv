@@ -54,7 +54,7 @@ top_r25,top,eco,,,,,,,incremental ECO route with extraction in the stage's sessi
 top_r26,top,eco,-1.1483,-4.539,-0.0871,,1,,incremental ECO route; extraction in a second session; stage's own extraction; 1 router violation left; skew 286 ps; tiles 148 ps apart; hold buffers 16.66%
 top_r27,top,grt,,,,,,,rows array branch without clock gate copies; stopped in global route
 top_r28,top,final,-0.123,-7.772,-0.0581,113,0,4053.3,rows array branch held on M6/M7 and 87 clock gate copies on run 20's placement; flat SS setup and FF hold; skew 233 ps insertion 620 ps neighbouring tiles 47 ps; hold buffers 4.53%; sign-off not run
-top_r29,top,signoff,-0.158,-5.15,-0.035,574,1,4057.2,full build at b477005: new grid (IR VDD 1.92% VSS 2.72% pass) rows branch gate copies scan by leaf; SIGNOFF FAIL on 1 router marker; 485 slew pins; skew 235 ps insertion 620 ps; hold buffers 4.88%; sign-off not recorded
+top_r29,top,signoff,-0.158,-5.15,-0.035,574,1,4057.2,full build at b477005: new grid (IR VDD 2.25% VSS 2.86%, with tiles counted) rows branch gate copies scan by leaf; SIGNOFF FAIL on IR (VSS) and record; 1 router marker; 485 slew pins; skew 235 ps insertion 620 ps; hold buffers 4.88%; recorded
 top_r29e,top,eco,,,,,,,ECO in two rounds on run 29: before repair -157.8/-35.0 ps as sign-off; estimate after repair +15.6/+10.0 ps; route stopped at 11721 violations after the first pass for time
 top_r30,top,grt,,,,,,,repair at global route on run 29's tree: stopped on DPL-0036 (a repair buffer over a tile); legalizing then got a wider reach; relaunched and stopped for time
 tile_r4,tile,signoff,,,,,,,tile run 4's database signed off again with its timing views rewritten without set_driving_cell: SIGNOFF PASS (28 passed)

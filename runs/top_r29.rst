@@ -13,15 +13,18 @@ ran on its routed database.
 Sign-off
 --------
 
-SIGNOFF FAIL: ``routing`` fails on one detailed-route marker, and the pending row of the
-``ir`` group must go because nothing fails under it. Everything else that fails is open
-on a pending row.
+Sign-off ran twice. The first run (``--out``) came before the tile's own run had judged
+its rewritten views, so its ``levels`` check failed and it counted no tile power (90.7 mW
+in all); on that current the grid passed (VDD 1.92%, VSS 2.72%). Once the tile's own run
+had passed again, the recorded run counted each tile at 11.36 mW: SIGNOFF FAIL on IR (VSS
+2.86%) and ``record`` (the figures differ from run 20's), with slack, clocks, electrical
+and routing open. The figures below are the recorded run's.
 
 =============================== ======================================= =====================================
 Item                            Run 20                                  Run 29
 =============================== ======================================= =====================================
-IR drop, VDD / VSS (limit       4.06% / 8.59% (limit then 2.5%)         1.92% (13.5 mV) / 2.72% (19.1 mV),
-2.75%)                                                                  both pass
+IR drop, VDD / VSS (limit       4.06% / 8.59% (limit then 2.5%)         2.25% (15.7 mV) / 2.86% (20.0 mV),
+2.75%)                                                                  VSS over at the south-west result SRAM
 Setup at SS                     -137 ps, 409 endpoints                  -158 ps, 173 of 9,558 endpoints
 Hold at SS / FF                 -37 / -35 ps                            -35 ps (46) / -33 ps (551)
 Slew at SS                      143 pins over                           485 pins over, 3 over capacitance

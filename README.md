@@ -19,10 +19,11 @@ without `set_driving_cell`, one corner a session, and `signoff run` on tile run
 4 with those views gives SIGNOFF PASS again. The top of record is top run
 29 ([runs/top_r29.rst](runs/top_r29.rst)), a full build with a new power grid,
 a new clock structure and scan chains ordered by clock-tree leaf. Its sign-off
-(run with `--out`, not recorded) gives SIGNOFF FAIL on one detailed-route
-marker at a tile's edge; IR drop now passes (VDD 1.92%, VSS 2.72% against
-2.75%), and slack (setup -158 ps at SS, hold -35/-33 ps at SS/FF), clocks and
-electrical are open, each a row of [signoff/pending](signoff/pending). The top's
+gives SIGNOFF FAIL on one detailed-route
+marker at a tile's edge; IR drop fell from 4.06%/8.59% to VDD 2.25% and VSS
+2.86% against 2.75% (VSS still over, at the south-west result SRAM), and IR,
+slack (setup -158 ps at SS, hold -35/-33 ps at SS/FF), clocks and electrical
+are open, each a row of [signoff/pending](signoff/pending). The top's
 hold buffer area passes (4.88%); flat timing at both corners, the clock tree
 (skew 235.3 ps, insertion 619.9 ps) and the array branch check fail, each a
 pending row too. `make signoff` last ran end to end from a clean checkout at
@@ -82,7 +83,7 @@ reason from a report, a review or a failing test. At the freeze:
 | Skew between neighbouring tiles | goal 20 ps | 51.0 ps (rows 1 to 3 within 20 ps) | top run 29, `make check-clock-tree`, routed |
 | Top hold buffer area | under 8% | 4.88% | top run 29, `make check-cell-mix` |
 | Top SLVT share | at most 25% | 0.05% | top run 29, `make check-cell-mix` |
-| Top static IR drop (share of 3%) | 2.75% | VDD 1.92%, VSS 2.72% | top run 29, `signoff` |
+| Top static IR drop (share of 3%) | 2.75% | VDD 2.25%, VSS 2.86% | top run 29, `signoff` (recorded) |
 | Top slew and capacitance | Liberty and 320 ps | 485 pins over the slew limit, 3 over capacitance | top run 29, `signoff` |
 | Top DRC | clean | clean in the rules judged (run 15: 920 markers of M7.W.2) | top run 20, `signoff` |
 | Top LVS, equivalence, gate simulation | clean | pass | top run 29, `signoff` |
