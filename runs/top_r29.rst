@@ -16,9 +16,11 @@ Sign-off
 Sign-off ran twice. The first run (``--out``) came before the tile's own run had judged
 its rewritten views, so its ``levels`` check failed and it counted no tile power (90.7 mW
 in all); on that current the grid passed (VDD 1.92%, VSS 2.72%). Once the tile's own run
-had passed again, the recorded run counted each tile at 11.36 mW: SIGNOFF FAIL on IR (VSS
-2.86%) and ``record`` (the figures differ from run 20's), with slack, clocks, electrical
-and routing open. The figures below are the recorded run's.
+had passed again, the recorded run counted each tile at 11.36 mW (181.5 mW in all):
+SIGNOFF FAIL on IR (VSS 2.86%, whose pending row had been taken out after the first run
+and is back), with slack, clocks, electrical and routing open and 24 checks passing, DRC,
+LVS, equivalence and levels among them. The figures below are the recorded run's, and
+runs/signoff.csv holds its figures.
 
 =============================== ======================================= =====================================
 Item                            Run 20                                  Run 29
