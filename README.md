@@ -18,12 +18,14 @@ figures in runs/signoff.csv); its timing views are now written from an SDC
 without `set_driving_cell`, one corner a session, and `signoff run` on tile run
 4 with those views gives SIGNOFF PASS again. The top of record is top run
 29 ([runs/top_r29.rst](runs/top_r29.rst)), a full build with a new power grid,
-a new clock structure and scan chains ordered by clock-tree leaf. Its sign-off
-gives SIGNOFF FAIL on one detailed-route
-marker at a tile's edge; IR drop fell from 4.06%/8.59% to VDD 2.25% and VSS
-2.86% against 2.75% (VSS still over, at the south-west result SRAM), and IR,
-slack (setup -158 ps at SS, hold -35/-33 ps at SS/FF), clocks and electrical
-are open, each a row of [signoff/pending](signoff/pending). The top's
+a new clock structure and scan chains ordered by clock-tree leaf. Its recorded
+sign-off gives SIGNOFF FAIL on IR drop, whose pending row had been taken out
+after an earlier run that counted no tile power and is back: IR drop fell from
+4.06%/8.59% to VDD 2.25% and VSS 2.86% against 2.75% (VSS still over, at the
+south-west result SRAM). DRC, LVS and equivalence pass; routing (one
+detailed-route marker at a tile's edge), slack (setup -158 ps at SS, hold
+-35/-33 ps at SS/FF), clocks and electrical are open, each a row of
+[signoff/pending](signoff/pending). The top's
 hold buffer area passes (4.88%); flat timing at both corners, the clock tree
 (skew 235.3 ps, insertion 619.9 ps) and the array branch check fail, each a
 pending row too. `make signoff` last ran end to end from a clean checkout at
