@@ -85,6 +85,16 @@ ci:
 signoff:
 	bash scripts/signoff.sh
 
+# The release bars at each level (an open item fails), on the results that
+# `make signoff` built; figures recorded in runs/signoff.csv
+release:
+	mkdir -p build/signoff_release
+	rc=0; for level in mta_tile mta_top; do \
+	  signoff run signoff/$$level.toml --release --record --out build/signoff_release/$$level \
+	    > build/signoff_release/$$level.log 2>&1 || rc=1; \
+	  tail -n 1 build/signoff_release/$$level.log; \
+	done; exit $$rc
+
 # Separate build at two multipliers per cell (review finding R4); signoff's benches
 # read the RTL at its default of four, so this one runs on its own.
 BENCH_MULTS2 = $(CURDIR)/build/bench_mults2
@@ -113,7 +123,7 @@ run_check = mkdir -p $(CHECKS); ($(2)) > $(CHECKS)/$(1).log 2>&1; status=$$?; \
   echo "$${verdict:-$(1): no verdict} ($(CHECKS)/$(1).log)"; \
   [ -n "$$verdict" ] && exit $$status; exit 2
 
-.PHONY: check-reset-xsim check-scan check-cell-mix
+.PHONY: check-reset-xsim check-scan check-cell-mix release signoff
 
 check-reset-xsim:
 	@$(call run_check,reset_xsim,scripts/check_reset_xsim.sh)

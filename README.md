@@ -131,7 +131,14 @@ each corner (`check-flat-timing`), clock skew and insertion delay
 (`check-clock-tree`), the array clock branch's routed wires
 (`check-array-branch`) and the reset simulation (`check-reset-xsim`). Each own
 check prints one verdict line and was seen failing on a bad input in
-tests/cases/.
+tests/cases/. The tile's sign-off and checks run beside the top's build, and
+the top's sign-off beside the top's own checks, once the tile's sign-off has
+judged the tile's views (the top's power and IR count the tile's power from it).
+
+    make release
+
+then runs `signoff run --release --record` at each level on those results (the
+release bars: an open item fails) into build/signoff_release/.
 
 The detailed router holds about 17 GB on the top at 8 threads, so `make signoff`
 should not share the machine with more than one other route. From a clean
