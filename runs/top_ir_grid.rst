@@ -141,3 +141,194 @@ as the flow does, and wrote a new database. Sign-off then judged it from a tempo
 
 The replays ran sign-off's own ``ir/NET.tcl`` scripts under ``openroad`` against each
 rebuilt database, adding ``write_pg_spice`` after ``analyze_power_grid``.
+
+VSS at the south-west result SRAM (run 29)
+==========================================
+
+Run 29's recorded sign-off gave VDD 2.25% and VSS 2.86%, the VSS drop being 20.0 mV at
+``u_result_queue.g_bank[0].g_sram[0]`` (19.705, 26.16) against the top's 2.75%. We copied run
+29's ``6_final.odb`` to ``build/ir_dev3``, rebuilt its grid as before and judged every grid with
+sign-off's ir group. The run 29 grid, rebuilt from the committed ``pdn.tcl``, reads exactly as
+recorded (2.2477% and 2.8564%, ``ir_dev3/signoff_base``). Every drop below counts the eight
+SRAMs at 6 mW each from their typical-only view, so all of them are estimates.
+
+Cause
+-----
+
+The west strip has no VSS feed of its own. The first column of VSS bumps stands at x = 50 um
+and lands on the M9 straps at x 47.94 and 54.42 um, whereas the VDD bumps sit over the strip
+(x 18.78 to 31.74 um). The ground current of the strip's south end, the result SRAM being its
+largest load, therefore runs east on M8 and north on M9 to the two feeds at y = 50 um. The M9
+over that SRAM sat at 12.9 to 18.2 mV, and only 1.8 mV more lay between M9 and the SRAM's pins.
+
+Around those feeds the mesh was thin. The M8 strap nearest the feed row (y 50.79 to 52.79 um)
+was VDD, and the nearest VSS strap lay 2.6 um below the feed points, so the current reached
+each feed along its M9 strap only. The feed at x 47.94 um took all of its 4.5 mA from the north,
+and the one at x 54.42 um took 1.0 mA from the south and 3.9 mA from the north. VSS also had
+little M8 in the strip, because the bands alternate and VDD, which is fed from overhead there,
+held half of them.
+
+Change
+------
+
+``flow/top/pdn.tcl`` now assigns the M8 bands differently in two ways. No band gets a second
+strap, and no width, cut pitch, landing or via array is used that the grid did not have.
+
+- The nets still take turns band by band, but the strap nearest each row of bumps carries
+  that row's net. On run 29 this moves four straps. The ones at y 23.79 and 224.89 um become
+  VDD, and those at y 50.79 and 150.65 um become VSS. Every feed now has an M8 strap of its
+  own net passing within 2 um.
+- West of the first VSS bump column, all M8 is VSS. Every VDD strap (28 on run 29) is cut back
+  to x 56.66 um, the first VDD M9 strap past the column's 16 um pad, and a third pdngen grid
+  lays a VSS strap in each of their bands from x 1.58 to 55.42 um. VDD keeps its M9 straps and
+  its feeds over the strip.
+
+The VSS straps end 1.24 um short of the VDD ones, more than the 1 um that the kit asks between
+wide M8 edges. The VDD straps now start on an M8-to-M9 via array, as every strap already did at
+the die's west edge. The third grid has no VDD shape, so the floorplan step's pdngen warns
+that it created no VDD shapes (PDN-0213). Variant a is the first change alone, b the second
+alone, and the committed grid has both.
+
+Drop by segment
+---------------
+
+We used the same method as for run 20 and followed the largest current from the worst node
+down to a feed point. The resistor network came from ``write_pg_spice`` on the database that
+sign-off exported, with the layer resistances of sign-off's ir scripts, and it matches the
+solver's voltages within 0.002 mV on a sample of about a hundred pins. The split follows one
+path, so the M8 and M9 shares move whenever the path does. In the committed grid, for example,
+the SRAM's largest current follows the VSS strap at y 2.19 um east to the feeds at x 151.6 um.
+
+VSS at the worst node of the south-west SRAM:
+
+=============== =========== =============== ================= ============
+Segment         Run 29 grid Bump-row M8 (a) West strip M8 (b) As committed
+=============== =========== =============== ================= ============
+M9              9.7 mV      4.0 mV          7.9 mV            1.3 mV
+M8              1.5 mV      2.1 mV          0.3 mV            6.0 mV
+M6 to M9 stacks 0.4 mV      0.5 mV          0.2 mV            0.3 mV
+M6, V5, M5      4.1 mV      4.2 mV          1.5 mV            1.7 mV
+Pins and below  4.3 mV      4.7 mV          3.1 mV            3.2 mV
+Total           20.0 mV     15.5 mV         13.0 mV           12.4 mV
+=============== =========== =============== ================= ============
+
+In the committed grid that node lies at (19.705, 3.120), against (19.705, 9.264) before, and
+the M9 above the SRAM sits at 6.1 to 10.4 mV.
+
+VSS at the worst node of each grid:
+
+=============== ============== =============== ================= ============
+Segment         Run 29 grid    Bump-row M8 (a) West strip M8 (b) As committed
+=============== ============== =============== ================= ============
+Worst VSS node  SW result SRAM NW op SRAM      ``wire7109``      ``wire7109``
+M9              9.7 mV         3.4 mV          2.2 mV            2.3 mV
+M8              1.5 mV         3.6 mV          1.9 mV            1.8 mV
+M6 to M9 stacks 0.4 mV         0.9 mV          1.1 mV            0.7 mV
+M6, V5, M5      4.1 mV         2.4 mV          1.5 mV            1.5 mV
+Pins and below  4.3 mV         5.8 mV          6.9 mV            6.9 mV
+Total           20.0 mV        16.0 mV         13.5 mV           13.1 mV
+=============== ============== =============== ================= ============
+
+``wire7109`` (43.146, 56.16) is a BUFx24 at the strip's east edge, which dropped 19.3 mV
+before. Over half of its drop now lies below M5, on its rails and the lower vias.
+
+VDD at its worst node, ``u_op_queue.g_bank[1].g_sram[1]`` beside the keep-out, which is the
+same in every grid:
+
+=============== =========== ============
+Segment         Run 29 grid As committed
+=============== =========== ============
+M9              9.2 mV      6.9 mV
+M8              0.4 mV      1.5 mV
+M6 to M9 stacks 0.2 mV      0.7 mV
+M6, V5, M5      2.5 mV      2.0 mV
+Pins and below  3.5 mV      4.0 mV
+Total           15.7 mV     15.1 mV
+=============== =========== ============
+
+Results
+-------
+
+=========================== ========================= ======= ======= ======================================================
+Grid                        Sign-off run              VDD     VSS     Worst VSS node
+=========================== ========================= ======= ======= ======================================================
+Run 29 (sign-off of record)                           2.25%   2.86%   ``u_result_queue.g_bank[0].g_sram[0]`` (19.705, 26.16)
+Run 29, rebuilt             ``ir_dev3/signoff_base``  2.2477% 2.8564% ``u_result_queue.g_bank[0].g_sram[0]`` (19.705, 26.16)
+Bump-row M8 (a)             ``ir_dev3/signoff_a``     2.1493% 2.2906% ``u_op_queue.g_bank[1].g_sram[0]`` (19.705, 235.488)
+West strip M8 (b)           ``ir_dev3/signoff_b``     2.2531% 1.9274% ``wire7109`` (43.146, 56.16)
+Both, as committed          ``ir_dev3/signoff_final`` 2.1541% 1.8773% ``wire7109`` (43.146, 56.16)
+=========================== ========================= ======= ======= ======================================================
+
+The worst VDD node is ``u_op_queue.g_bank[1].g_sram[1]`` (208.703, 293.904) in every run.
+Run ``ir_dev3/signoff_c`` judged the same grid built from a working copy of the script, with
+the same result, and its shapes match ``signoff_final`` one for one.
+
+Worst drop at each SRAM and tile, from ``signoff_base`` (before) and ``signoff_final`` (after):
+
+======================================= ========== ========= ========== =========
+Instance                                VDD before VDD after VSS before VSS after
+======================================= ========== ========= ========== =========
+``u_result_queue.g_bank[0]`` (SW)       5.8 mV     6.1 mV    20.0 mV    12.5 mV
+``u_result_queue.g_bank[1]`` (W)        4.5 mV     5.8 mV    18.0 mV    10.8 mV
+``u_op_queue.g_bank[0].g_sram[0]`` (W)  5.2 mV     6.0 mV    15.2 mV    10.5 mV
+``u_op_queue.g_bank[1].g_sram[0]`` (NW) 5.9 mV     6.3 mV    15.3 mV    11.3 mV
+``u_op_queue.g_bank[0].g_sram[2]`` (N)  9.7 mV     10.8 mV   7.4 mV     7.1 mV
+``u_op_queue.g_bank[1].g_sram[2]`` (N)  11.7 mV    11.7 mV   5.6 mV     5.6 mV
+``u_op_queue.g_bank[0].g_sram[1]`` (N)  10.4 mV    10.2 mV   7.0 mV     7.0 mV
+``u_op_queue.g_bank[1].g_sram[1]`` (NE) 15.7 mV    15.1 mV   7.1 mV     7.2 mV
+Tiles, worst                            11.8 mV    10.9 mV   10.5 mV    11.2 mV
+Other cells, worst                      14.2 mV    13.8 mV   19.3 mV    13.1 mV
+======================================= ========== ========= ========== =========
+
+VDD rises over most of the west strip, by up to 2.4 mV at a pin, because its M8 there is now
+VSS. The strip's worst VDD goes from 11.7 to 12.3 mV, still 2.8 mV below the VDD worst. Pins
+of the north strip west of x 56.66 um rise by up to 1.5 mV, and no tile's worst VDD rises by
+more than 0.4 mV. On VSS, ``u_tile_r0_c1`` and ``u_tile_r0_c0`` rise by 0.7 and 0.3 mV, since
+the strap at y 224.89 um became VDD, and no other VSS pin rises by more than 0.5 mV.
+
+Routing resources
+-----------------
+
+========================== =========== ============
+Supply shapes, both nets   Run 29 grid As committed
+========================== =========== ============
+M8 straps                  59          87
+M8 area                    29,798 um2  29,910 um2
+M8-to-M9 vias              6,709       6,737
+M7 landings (V6/V7 stacks) 4,369       4,369
+M6 strip straps            118         118
+M5 straps                  454         454
+M4-to-M5 vias              26,173      26,173
+========================== =========== ============
+
+The 28 extra M8 shapes are the VSS straps that took over the west ends of the VDD straps. Each
+band still holds one strap, and M8 grows by 112 um2 only because the VSS straps start at the
+first VSS M9 strap (x 1.58 um) rather than the first VDD one (x 4.82 um). The top routes signals
+on M2 to M7 only, and run 29's routing has no wire on M8, so the change takes no signal track.
+Nothing changes on M7 and below.
+
+What was not checked
+--------------------
+
+No DRC was run on the new grid, since sign-off's deck needs a full GDS from a full run. The
+new shapes are 2.0 um M8 straps and the grid's own M8-to-M9 via arrays, and the 1.24 um gap
+between VSS and VDD straps is above the kit's spacing for wide M8. That is an argument, not a
+check. The grid was rebuilt under run 29's signal wiring and placement, so a full run will move
+the figures somewhat. The floorplan step's script was run alone on run 29's
+``2_3_floorplan_tapcell.odb`` with the new ``pdn.tcl``. It gave the same M8 and M8-to-M9 via
+counts as the rebuilt grid, and the same seven PDN-0110 warnings (M5 to M6 at y 261.27 um) as
+run 29's log plus the expected PDN-0213. No full top run, LVS or timing was run with the new
+grid, and only the ir group of sign-off was run.
+
+Commands
+--------
+
+The grid was rebuilt on a copy of run 29's ``6_final.odb`` by the same script as for run 20,
+and each variant was judged from a temporary copy of ``signoff/mta_top.toml`` whose
+``[files] odb`` points at the rebuilt database, for example::
+
+    signoff run build/ir_dev3/ir_final.toml --only ir --out build/ir_dev3/signoff_final
+
+The resistor networks were written by a small ``openroad`` script that reads sign-off's exported
+``layout/final.odb``, sets the layer resistances and feed points of sign-off's ir scripts, and
+calls ``write_pg_spice``. Sign-off's own scripts were neither changed nor rerun.

@@ -121,31 +121,126 @@ pdngen
 
 # M8 straps
 # pdngen drops M6-to-M9 connections that skip a layer of the same grid, so the M8 straps go in
-# as a second grid over the finished one, one in every clear band between M6 supply bars. Each
-# net takes every second band of a row's span.
+# as a second grid over the finished one, one in every clear band between M6 supply bars. The
+# nets take turns band by band, except that the strap nearest each row of bumps carries that
+# row's net. A feed then draws current from M8 right beside it, not only along its M9 strap. In
+# run 29 the straps nearest the VSS feeds at y = 50 um were VDD, and the SRAM in the south-west
+# corner dropped 20 mV on VSS.
 pdngen -reset
 set_voltage_domain -name CORE -power VDD -ground VSS
 define_pdn_grid -name mesh -voltage_domains CORE -pins M9 -starts_with $first
+
+# Cluster bumps, 50 um apart on each rail, VSS half a pitch off VDD both ways
+set bump_pitch [expr {50 * $dbu}]
+
 set band_offset [expr {([lindex $high 1] + [lindex $low 0] + $supply_pitch) / 2}]
 set half_width [expr {round($m8_width * $dbu / 2)}]
 foreach band $bands {
   lassign $band bottom first_pair last_pair band_low band_high
   set centers {}
+  set nets {}
   for {set k [expr {$first_pair - 1}]} {$k <= $last_pair} {incr k} {
     set center [expr {$bottom + $band_offset + $k * $supply_pitch}]
     if {$center - $half_width >= $band_low && $center + $half_width <= $band_high} {
+      lappend nets [lindex {VSS VDD} [expr {[llength $centers] % 2}]]
       lappend centers $center
     }
   }
-  foreach net {VSS VDD} start {0 1} {
-    set count [expr {([llength $centers] - $start + 1) / 2}]
-    if {$count == 0} {
+
+  # Bump rows, VDD at odd multiples of half the bump pitch and VSS at even ones
+  for {set y [expr {$bump_pitch / 2}]} {$y < [$core yMax]} {incr y [expr {$bump_pitch / 2}]} {
+    if {$y < $band_low || $y >= $band_high || [llength $centers] == 0} {
       continue
     }
+    set nearest 0
+    for {set index 1} {$index < [llength $centers]} {incr index} {
+      if {abs([lindex $centers $index] - $y) < abs([lindex $centers $nearest] - $y)} {
+        set nearest $index
+      }
+    }
+    lset nets $nearest [expr {$y % $bump_pitch ? "VDD" : "VSS"}]
+  }
+
+  foreach center $centers net $nets {
     add_pdn_stripe -grid mesh -layer M8 -nets $net -width $m8_width -pitch [expr {2 * $pitch_um}] \
-      -offset [expr {([lindex $centers $start] - [$core yMin]) / double($dbu)}] -number_of_straps $count
+      -offset [expr {($center - [$core yMin]) / double($dbu)}] -number_of_straps 1
   }
 }
 add_pdn_stripe -grid mesh -layer M9 -width $m9_width -spacing [expr {$m9_pitch / 2 - $m9_width}] \
   -pitch $m9_pitch -offset 1.5
 add_pdn_connect -grid mesh -layers {M8 M9} -cut_pitch {0.114 0.114}
+
+pdngen
+
+# West strip M8
+# The first column of VSS bumps stands at x = 50 um, east of the west strip, while VDD bumps sit
+# over the strip itself. So the strip's ground current has to cross to that column on M8, and
+# west of it every band's M8 is given to VSS. The VDD straps are cut back to the first VDD M9
+# strap past the column's pad, and a third grid lays VSS straps in their bands, which pdngen
+# stops a spacing short of the VDD ends. That grid holds no VDD shape, so pdngen warns that it
+# created none.
+set bump_reach [expr {8 * $dbu}]
+set m9_straps {}
+foreach net {VDD VSS} {
+  foreach port [[$block findNet $net] getBTerms] {
+    foreach pin [$port getBPins] {
+      foreach box [$pin getBoxes] {
+        if {[[$box getTechLayer] getName] eq "M9"} {
+          lappend m9_straps [list $net [$box xMin] [$box xMax]]
+        }
+      }
+    }
+  }
+}
+set column_edge 0
+foreach strap $m9_straps {
+  lassign $strap net left right
+  if {$net eq "VSS" && abs(($left + $right) / 2 - $bump_pitch) <= $bump_reach} {
+    set column_edge [expr {max($column_edge, $right)}]
+  }
+}
+set west_end [$core xMax]
+foreach strap $m9_straps {
+  lassign $strap net left right
+  if {$net eq "VDD" && $left > $column_edge} {
+    set west_end [expr {min($west_end, $left)}]
+  }
+}
+
+# Cut back VDD
+set m8 [[ord::get_db_tech] findLayer M8]
+set west_bands {}
+foreach swire [[$block findNet VDD] getSWires] {
+  foreach box [$swire getWires] {
+    if {[$box isVia] || [[$box getTechLayer] getName] ne "M8" || [$box xMin] >= $west_end} {
+      continue
+    }
+    lassign [list [$box yMin] [$box yMax] [$box xMax] [$box getWireShapeType]] low high east type
+    lappend west_bands [list $low $high]
+    odb::dbSBox_destroy $box
+    if {$east > $west_end} {
+      odb::dbSBox_create $swire $m8 $west_end $low $east $high $type
+    }
+  }
+}
+foreach swire [[$block findNet VDD] getSWires] {
+  foreach box [$swire getWires] {
+    if {[$box isVia] && [$box xMax] <= $west_end
+        && [lsearch $west_bands [list [$box yMin] [$box yMax]]] >= 0} {
+      odb::dbSBox_destroy $box
+    }
+  }
+}
+
+# VSS in their place
+pdngen -reset
+set_voltage_domain -name CORE -power VDD -ground VSS
+define_pdn_grid -name west -voltage_domains CORE -pins M9 -starts_with $first
+foreach span [lsort -unique $west_bands] {
+  lassign $span low high
+  add_pdn_stripe -grid west -layer M8 -nets VSS -width $m8_width -pitch [expr {2 * $pitch_um}] \
+    -offset [expr {(($low + $high) / 2 - [$core yMin]) / double($dbu)}] -number_of_straps 1
+}
+add_pdn_stripe -grid west -layer M9 -width $m9_width -spacing [expr {$m9_pitch / 2 - $m9_width}] \
+  -pitch $m9_pitch -offset 1.5
+add_pdn_connect -grid west -layers {M8 M9} -cut_pitch {0.114 0.114}
