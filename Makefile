@@ -85,12 +85,21 @@ ci:
 signoff:
 	bash scripts/signoff.sh
 
-# The release bars at each level (an open item fails), on the results that
-# `make signoff` built; figures recorded in runs/signoff.csv
+# The figures of the results that `make signoff` built, written to runs/signoff.csv
+record:
+	mkdir -p build/signoff_record
+	rc=0; for level in mta_tile mta_top; do \
+	  signoff run signoff/$$level.toml --record --out build/signoff_record/$$level \
+	    > build/signoff_record/$$level.log 2>&1 || rc=1; \
+	  tail -n 1 build/signoff_record/$$level.log; \
+	done; exit $$rc
+
+# The release bars at each level (an open item fails). Sign-off compares the figures with
+# runs/signoff.csv, so `make record` comes first, in a run of its own, and its file is committed.
 release:
 	mkdir -p build/signoff_release
 	rc=0; for level in mta_tile mta_top; do \
-	  signoff run signoff/$$level.toml --release --record --out build/signoff_release/$$level \
+	  signoff run signoff/$$level.toml --release --out build/signoff_release/$$level \
 	    > build/signoff_release/$$level.log 2>&1 || rc=1; \
 	  tail -n 1 build/signoff_release/$$level.log; \
 	done; exit $$rc
@@ -123,7 +132,7 @@ run_check = mkdir -p $(CHECKS); ($(2)) > $(CHECKS)/$(1).log 2>&1; status=$$?; \
   echo "$${verdict:-$(1): no verdict} ($(CHECKS)/$(1).log)"; \
   [ -n "$$verdict" ] && exit $$status; exit 2
 
-.PHONY: check-reset-xsim check-scan check-cell-mix release signoff
+.PHONY: check-reset-xsim check-scan check-cell-mix record release signoff
 
 check-reset-xsim:
 	@$(call run_check,reset_xsim,scripts/check_reset_xsim.sh)

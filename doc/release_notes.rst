@@ -8,22 +8,31 @@ Release 1.0 hands Helmsley-MTA to the cluster's top-level integrator as one hard
 block, ``mta_top``, with its eight ``mta_tile`` instances and eight SRAMs inside. How
 to drop it in is in :doc:`integration`.
 
-This page is a skeleton. The release run fills in the places marked *from the release
-run*. No figure on this page comes from an earlier run, and none may be copied in from
-one.
+**The block is not signed off.** The tile gives SIGNOFF PASS. The top is routed at full
+size inside its frozen outline, DRC and LVS pass, and @@TOPVERDICT@@. Every miss stands
+in ``signoff/pending`` with its figure and cause, and is listed below. The release goes
+ahead from the best routed database so that the integrator can start with fixed pins,
+outline, supply straps and clock entry points, none of which the open items will move.
 
 Release commit
 ~~~~~~~~~~~~~~
 
+The release is tagged ``v1.0``. The design, constraints and flow at the tag are those of
+commit @@DESIGNCOMMIT@@. The commits after it, up to the tag, change only the documents,
+the run records and ``signoff/pending``, none of which is an input of any build stage.
+
 =================================== ==============================================
 Item                                Value
 =================================== ==============================================
-Commit                              *from the release run*
-Top database (``mta_top``)          *from the release run* (run name and the md5 of
-                                    ``6_final.odb``, as ``NOTES.txt`` gives it)
-Tile database (``mta_tile``)        *from the release run* (the same)
-Date of the hand-off                *from the release run*
+Commit built                        @@DESIGNCOMMIT@@ (``make signoff NUM_CORES=8`` on a
+                                    clean clone, build folder empty at the start)
+Top database (``mta_top``)          top run 32, ``6_final.odb``, md5 @@TOPMD5@@
+Tile database (``mta_tile``)        tile run 5, ``6_final.odb``, md5 @@TILEMD5@@
+Hand-off built                      @@HANDOFFDATE@@, ``make handoff`` in the same checkout
 =================================== ==============================================
+
+Top run 32 and tile run 5 are the release build's names in ``runs/runs.csv``; its record
+is ``runs/top_r32.rst``.
 
 What the release contains
 ~~~~~~~~~~~~~~~~~~~~~~~~~
@@ -67,7 +76,7 @@ View                           Contents                                         
 With them come, in the repository:
 
 - ``doc/pins/mta_top_pins.txt`` and ``doc/pins/mta_tile_twins.txt``: the pin order,
-  generated from the final databases by ``make handoff-pins``
+  generated from the release databases by ``make handoff-pins``
   (``scripts/handoff/pin_table.tcl``); ``scripts/check_pin_order.py`` holds them against a
   LEF and was seen failing on a moved pin (``tests/cases/mta_top_pin_moved.lef``),
 - :doc:`integration`: outline, keep-out, pin order, supply and feed pattern, clocks,
@@ -82,48 +91,31 @@ Target                           What it does
 ================================ =============================================================
 ``make signoff``                 Both levels from their sources to GDS, then ``signoff`` at each
                                  level and the project's own checks
+``make release``                 ``signoff run --release --record`` at each level on those
+                                 results
 ``make handoff``                 The views above, read back, into ``HANDOFF_DIR``
                                  (``flow/handoff.mk``)
 ``make handoff-pins``            The pin order tables under ``doc/pins`` from the databases
-``make tile-abstract``           The tile's views as the top's flow uses them
+``make handoff-clocks``          Clock insertion from each clock port at SS and FF
 ================================ =============================================================
 
-Figures of the release run
-~~~~~~~~~~~~~~~~~~~~~~~~~~
+Figures of the release build
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~
 
-Each figure comes from the release run and is recorded in ``runs/runs.csv`` and
-``runs/signoff.csv``.
+Every figure below comes from the release build of commit @@DESIGNCOMMIT@@ (top run 32,
+tile run 5), and the sign-off figures are recorded in ``runs/signoff.csv``.
 
-==================================== ===================== ==========================
-Figure                               Target                Release 1.0
-==================================== ===================== ==========================
-Tile sign-off verdict                SIGNOFF PASS          *from the release run*
-Top sign-off verdict                 SIGNOFF PASS          *from the release run*
-Setup slack, func, SS (top / tile)   0 or more             *from the release run*
-Hold slack, func, SS and FF          0 or more             *from the release run*
-Clock insertion delay at SS / FF     at most 595 ps at SS  *from the release run*
-Clock skew, all registers, SS        at most 100 ps        *from the release run*
-Static IR drop, tile / top           0.25% / 2.75%         *from the release run*
-Power on the workload, top / tile    (none)                *from the release run*
-Supply current at 0.70 V             (none)                *from the release run*
-DRC, LVS (top / tile)                clean                 *from the release run*
-Pin order check                      PIN ORDER PASS        *from the release run*
-``make handoff``                     HANDOFF PASS          *from the release run*,
-                                                           with its run time
-==================================== ===================== ==========================
+@@FIGURES@@
 
 Pending rows at the release
 ~~~~~~~~~~~~~~~~~~~~~~~~~~~
 
-A release has no pending row (``signoff run --release`` allows none). The release run
-copies here what ``signoff/pending`` holds at the release commit, which must be
-nothing; any row still standing is a reason not to release.
+``signoff run --release`` allows no open item, so at the top it gives SIGNOFF FAIL while
+any row below stands. These are the rows of ``signoff/pending`` at the tag, each with its
+figure from the release build and its cause. Rows named ``mta_top:...`` are sign-off's
+own checks; the others are the project's own checks.
 
-================================ ==============================================
-Row                              Reason
-================================ ==============================================
-*from the release run*           *from the release run*
-================================ ==============================================
+@@PENDING@@
 
 Known limits of the kit
 ~~~~~~~~~~~~~~~~~~~~~~~

@@ -135,10 +135,14 @@ tests/cases/. The tile's sign-off and checks run beside the top's build, and
 the top's sign-off beside the top's own checks, once the tile's sign-off has
 judged the tile's views (the top's power and IR count the tile's power from it).
 
+    make record
     make release
 
-then runs `signoff run --release --record` at each level on those results (the
-release bars: an open item fails) into build/signoff_release/.
+then write the figures of those results to runs/signoff.csv (`signoff run
+--record` at each level, into build/signoff_record/) and, once that file is
+committed, run the release bars at each level (`signoff run --release`, into
+build/signoff_release/), which compare the figures with it and allow no open
+item. Sign-off refuses to record in a release run, hence the two steps.
 
 The detailed router holds about 17 GB on the top at 8 threads, so `make signoff`
 should not share the machine with more than one other route. From a clean
