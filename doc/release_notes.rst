@@ -8,31 +8,35 @@ Release 1.0 hands Helmsley-MTA to the cluster's top-level integrator as one hard
 block, ``mta_top``, with its eight ``mta_tile`` instances and eight SRAMs inside. How
 to drop it in is in :doc:`integration`.
 
-**The block is not signed off.** The tile gives SIGNOFF PASS. The top is routed at full
-size inside its frozen outline, DRC and LVS pass, and @@TOPVERDICT@@. Every miss stands
-in ``signoff/pending`` with its figure and cause, and is listed below. The release goes
-ahead from the best routed database so that the integrator can start with fixed pins,
-outline, supply straps and clock entry points, none of which the open items will move.
+This page is the skeleton of the release. The places marked *from the release build*
+are filled from the release build's own results, and no figure on this page may be
+copied in from an earlier run. The release has not been built yet: the first release
+build (commit 7a70d3d, ``runs/make_signoff_2.rst``) passed the tile but lost the top's
+detailed route to the machine's memory.
+
+Where the top is not signed off, the release goes ahead from the best routed database,
+so that the integrator can start with fixed pins, outline, supply straps and clock entry
+points. Every miss then stands in ``signoff/pending`` with its figure and cause, is
+listed below, and the README says plainly that the block is not signed off.
 
 Release commit
 ~~~~~~~~~~~~~~
 
 The release is tagged ``v1.0``. The design, constraints and flow at the tag are those of
-commit @@DESIGNCOMMIT@@. The commits after it, up to the tag, change only the documents,
+the release build's commit. The commits after it, up to the tag, change only the documents,
 the run records and ``signoff/pending``, none of which is an input of any build stage.
 
 =================================== ==============================================
 Item                                Value
 =================================== ==============================================
-Commit built                        @@DESIGNCOMMIT@@ (``make signoff NUM_CORES=8`` on a
+Commit built                        *from the release build* (``make signoff`` on a
                                     clean clone, build folder empty at the start)
-Top database (``mta_top``)          top run 32, ``6_final.odb``, md5 @@TOPMD5@@
-Tile database (``mta_tile``)        tile run 5, ``6_final.odb``, md5 @@TILEMD5@@
-Hand-off built                      @@HANDOFFDATE@@, ``make handoff`` in the same checkout
+Top database (``mta_top``)          *from the release build* (run name, md5 of ``6_final.odb``)
+Tile database (``mta_tile``)        *from the release build* (the same)
+Hand-off built                      *from the release build* (``make handoff`` in the same checkout)
 =================================== ==============================================
 
-Top run 32 and tile run 5 are the release build's names in ``runs/runs.csv``; its record
-is ``runs/top_r32.rst``.
+The release build's runs are named in ``runs/runs.csv`` and recorded in ``runs/``.
 
 What the release contains
 ~~~~~~~~~~~~~~~~~~~~~~~~~
@@ -102,10 +106,25 @@ Target                           What it does
 Figures of the release build
 ~~~~~~~~~~~~~~~~~~~~~~~~~~~~
 
-Every figure below comes from the release build of commit @@DESIGNCOMMIT@@ (top run 32,
-tile run 5), and the sign-off figures are recorded in ``runs/signoff.csv``.
+Every figure below comes from the release build, and the sign-off figures are recorded in ``runs/signoff.csv``.
 
-@@FIGURES@@
+==================================== ===================== ==========================
+Figure                               Target                Release 1.0
+==================================== ===================== ==========================
+Tile sign-off verdict                SIGNOFF PASS          *from the release build*
+Top sign-off verdict                 SIGNOFF PASS          *from the release build*
+Setup slack, func, SS (top / tile)   0 or more             *from the release build*
+Hold slack, func, SS and FF          0 or more             *from the release build*
+Clock insertion delay at SS / FF     at most 595 ps at SS  *from the release build*
+Clock skew, all registers, SS        at most 100 ps        *from the release build*
+Static IR drop, tile / top           0.25% / 2.75%         *from the release build*
+Power on the workload, top / tile    (none)                *from the release build*
+Supply current at 0.70 V             (none)                *from the release build*
+DRC, LVS (top / tile)                clean                 *from the release build*
+Pin order check                      PIN ORDER PASS        *from the release build*
+``make handoff``                     HANDOFF PASS          *from the release build*,
+                                                           with its run time
+==================================== ===================== ==========================
 
 Pending rows at the release
 ~~~~~~~~~~~~~~~~~~~~~~~~~~~
@@ -115,7 +134,11 @@ any row below stands. These are the rows of ``signoff/pending`` at the tag, each
 figure from the release build and its cause. Rows named ``mta_top:...`` are sign-off's
 own checks; the others are the project's own checks.
 
-@@PENDING@@
+================================ ==============================================
+Row                              Figure and cause
+================================ ==============================================
+*from the release build*         *from the release build*
+================================ ==============================================
 
 Known limits of the kit
 ~~~~~~~~~~~~~~~~~~~~~~~

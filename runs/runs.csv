@@ -59,3 +59,5 @@ top_r29e,top,eco,,,,,,,ECO in two rounds on run 29: before repair -157.8/-35.0 p
 top_r30,top,grt,,,,,,,repair at global route on run 29's tree: stopped on DPL-0036 (a repair buffer over a tile); legalizing then got a wider reach; relaunched and stopped for time
 tile_r4,tile,signoff,,,,,,,tile run 4's database signed off again with its timing views rewritten without set_driving_cell: SIGNOFF PASS (28 passed)
 top_r31,top,route,,,,,,,tree onward from run 29's placement with the M6 bands kept for the rows and the extracted clock wire in the estimates; tiles balanced to the top at 480 ps with two buffers ahead of the array gate; tree-stage hold repair 331 buffers (run 29: 2715); detailed route stopped at 3330 violations in its second pass for time
+top_r32,top,route,,,,612,,,release build of 7a70d3d (make signoff on a clean clone): detailed route killed for memory in its 3rd pass (11723 then 1177 violations) beside a second route and a sign-off; no routed top
+tile_r5,tile,signoff,0.0168,,0.0007,0,0,,release build of 7a70d3d: tile run 4 rebuilt with the same figures; SIGNOFF PASS (27 passed); release bars pass in a checkout with no lock beside it

@@ -144,8 +144,10 @@ committed, run the release bars at each level (`signoff run --release`, into
 build/signoff_release/), which compare the figures with it and allow no open
 item. Sign-off refuses to record in a release run, hence the two steps.
 
-The detailed router holds about 17 GB on the top at 8 threads, so `make signoff`
-should not share the machine with more than one other route. From a clean
+The detailed router holds about 18 GB on the top at 8 threads. On a 47 GB
+machine `make signoff` should run alone, or beside at most one other detailed
+route and nothing else: with a second route and a sign-off beside it, the
+kernel killed its route for memory (runs/make_signoff_2.rst). From a clean
 checkout it took 3 h 51 min at 8 threads (runs/make_signoff_1.rst); it ends
 with an error while any own check fails.
 
