@@ -30,7 +30,11 @@ hold buffer area passes (4.88%); flat timing at both corners, the clock tree
 (skew 235.3 ps, insertion 619.9 ps) and the array branch check fail, each a
 pending row too. `make signoff` last ran end to end from a clean checkout at
 commit 481b87d ([runs/make_signoff_1.rst](runs/make_signoff_1.rst)), before
-these changes.
+these changes. Release 1.0 has not been built: the first release build, a
+clean `make signoff` at commit 7a70d3d, rebuilt the tile to tile run 4's
+figures (SIGNOFF PASS, and the release bars pass), but the kernel killed the
+top's detailed route for memory
+([runs/make_signoff_2.rst](runs/make_signoff_2.rst)).
 
 The array's clock branch is an H of row drivers held on M6 and M7 by the flow's
 own route guides, and clock gates whose registers spread over more than 60 um
