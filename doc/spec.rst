@@ -999,7 +999,11 @@ from the tile's run (11.36 mW, tile run 4), so the mesh is sized and checked
 for the total of top cells, SRAMs and tiles. Top run 29 drops 2.25% (15.7 mV) on
 VDD, inside the top's 2.75%, and 2.86% (20.0 mV) on VSS, over it, at the
 south-west result SRAM, which sits 30 to 45 um of M8 from its nearest VSS feed
-points. The tile drops 0.124% (tile run 4), inside its 0.25%. The SRAMs' 6 mW each rests on their typical-only
+points. The west strip has no VSS feed of its own, so the M8 strap nearest each
+row of feed points now carries that row's net, and all M8 west of the first VSS
+feed column is VSS, the VDD straps there being cut back to x = 56.66 um. Run 29's
+database with that grid rebuilt reads VDD 2.15% and VSS 1.88% in sign-off's IR
+check alone; a full build has yet to confirm it. The tile drops 0.124% (tile run 4), inside its 0.25%. The SRAMs' 6 mW each rests on their typical-only
 view and is an estimate.
 
 DFT
