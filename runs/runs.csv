@@ -61,3 +61,4 @@ tile_r4,tile,signoff,,,,,,,tile run 4's database signed off again with its timin
 top_r31,top,route,,,,,,,tree onward from run 29's placement with the M6 bands kept for the rows and the extracted clock wire in the estimates; tiles balanced to the top at 480 ps with two buffers ahead of the array gate; tree-stage hold repair 331 buffers (run 29: 2715); detailed route stopped at 3330 violations in its second pass for time
 top_r32,top,route,,,,612,,,release build of 7a70d3d (make signoff on a clean clone): detailed route killed for memory in its 3rd pass (11723 then 1177 violations) beside a second route and a sign-off; no routed top
 tile_r5,tile,signoff,0.0168,,0.0007,0,0,,release build of 7a70d3d: tile run 4 rebuilt with the same figures; SIGNOFF PASS (27 passed); release bars pass in a checkout with no lock beside it
+top_r33,top,signoff,-0.1588,,-0.0116,612,0,4191.4,7a70d3d with repair on global-route parasitics, from run 32 tree: route clean in 14 passes; flat SS setup -12.9 hold -2.2 ps; FF hold -11.6 ps; IR 2.15% pass; 143 slew pins; skew 212 ps insertion 637 ps; hold buffers 5.91%; sign-off not recorded

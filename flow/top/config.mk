@@ -127,7 +127,10 @@ else
 export POST_GLOBAL_ROUTE_TCL = $(PROJECT_ROOT)/flow/top/tile_rebalance.tcl
 endif
 export GLOBAL_ROUTE_ARGS = -congestion_iterations 12 -congestion_report_iter_step 4 -allow_congestion -verbose
-export SKIP_INCREMENTAL_REPAIR = 1
+# Repair on global route's parasitics before the detailed route. On run 33 it took flat
+# setup at SS from -230.7 to -12.9 ps and hold at FF from -43.4 to -11.6 ps against run 29
+# (about 46 min, 885 hold buffers), and the route still came out clean.
+export SKIP_INCREMENTAL_REPAIR = 0
 
 # Timing ECO on the routed database (flow/top/eco.tcl), ahead of filler placement
 # Repair on the extracted wires, legalize what repair added or resized, route again. Off by
