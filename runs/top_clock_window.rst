@@ -6,7 +6,7 @@ array: the west strip (x below 46 um), the north strip (y above 259 um, the full
 the die) and the south strip (y below 31 um). In run 29 they reached their clock pins from
 384.6 to 619.9 ps at SS, against 427.9 to 539.9 ps for the tiles' registers. These runs
 look for the cause in the tree stage and fix it there. Every variant repeats the tree stage
-and global route from the release build's placement (``3_place.odb``) at two threads, and
+and global route from the placement of top run 32 (the first release build) (``3_place.odb``) at two threads, and
 is judged on global-route parasitics, never on a detailed route.
 
 How the variants were measured
@@ -60,10 +60,10 @@ all. The gate tree has the same shape:
 which read these long nets short, and it treated all of ``clk_regs`` as one branch, whose
 mean (513 ps) sat in the middle of its 200 ps.
 
-The fix
--------
+The change tried
+----------------
 
-``clock_tree.tcl`` now puts a root buffer (BUFx12) at the centre of each strip's sinks and
+In variants 3 to 7, ``clock_tree.tcl`` puts a root buffer (BUFx12) at the centre of each strip's sinks and
 moves the strip's registers and gates onto it before the builder runs (``TOP_STRIP_ROOTS``).
 The builder then makes one compact tree per strip, and the long wire between ``clk`` and a
 strip is a trunk that delays all of that strip's registers alike::
@@ -72,7 +72,7 @@ strip is a trunk that delays all of that strip's registers alike::
    [INFO CTS-0011]  Clock net "clkstrip_north_out_regs" for registers has 294 sinks.
    [INFO RSZ-0047] Found 6 long wires.
 
-``clock_balance.tcl`` takes a branch to be a gate's registers or the ungated registers of
+From variant 2 on, ``clock_balance.tcl`` takes a branch to be a gate's registers or the ungated registers of
 one leaf buffer, and delays each early branch towards the mean below which 95% of the
 registers lie (``TOP_BRANCH_QUANTILE``) rather than towards the latest branch.
 
