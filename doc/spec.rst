@@ -1003,7 +1003,8 @@ points. The west strip has no VSS feed of its own, so the M8 strap nearest each
 row of feed points now carries that row's net, and all M8 west of the first VSS
 feed column is VSS, the VDD straps there being cut back to x = 56.66 um. Run 29's
 database with that grid rebuilt reads VDD 2.15% and VSS 1.88% in sign-off's IR
-check alone; a full build has yet to confirm it. The tile drops 0.124% (tile run 4), inside its 0.25%. The SRAMs' 6 mW each rests on their typical-only
+check alone, and top run 33, the first full build with it, drops 2.15% (15.1 mV)
+on its worse rail, inside the top's 2.75%. The tile drops 0.124% (tile run 4), inside its 0.25%. The SRAMs' 6 mW each rests on their typical-only
 view and is an estimate.
 
 DFT

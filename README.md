@@ -16,21 +16,22 @@ everything seen at the ports in [doc/interface.rst](doc/interface.rst).
 (above) is routed and its own `signoff run` gives SIGNOFF PASS (tile run 4,
 figures in runs/signoff.csv); its timing views are now written from an SDC
 without `set_driving_cell`, one corner a session, and `signoff run` on tile run
-4 with those views gives SIGNOFF PASS again. The top of record is top run
-29 ([runs/top_r29.rst](runs/top_r29.rst)), a full build with a new power grid,
-a new clock structure and scan chains ordered by clock-tree leaf. Its recorded
-sign-off gives SIGNOFF FAIL on IR drop, whose pending row had been taken out
-after an earlier run that counted no tile power and is back: IR drop fell from
-4.06%/8.59% to VDD 2.25% and VSS 2.86% against 2.75% (VSS still over, at the
-south-west result SRAM). DRC, LVS and equivalence pass; routing (one
-detailed-route marker at a tile's edge), slack (setup -158 ps at SS, hold
--35/-33 ps at SS/FF), clocks and electrical are open, each a row of
-[signoff/pending](signoff/pending). The top's
-hold buffer area passes (4.88%); flat timing at both corners, the clock tree
-(skew 235.3 ps, insertion 619.9 ps) and the array branch check fail, each a
-pending row too. `make signoff` last ran end to end from a clean checkout at
-commit 481b87d ([runs/make_signoff_1.rst](runs/make_signoff_1.rst)), before
-these changes. Release 1.0 has not been built: the first release build, a
+4 with those views gives SIGNOFF PASS again. The top of record (the last
+sign-off recorded in runs/signoff.csv) is top run 29
+([runs/top_r29.rst](runs/top_r29.rst)), with SIGNOFF FAIL on IR drop (VSS
+2.86% against 2.75%). The latest top is top run 33
+([runs/top_r33.rst](runs/top_r33.rst)): commit 7a70d3d, with the M8 straps
+reassigned to the feed rows and repair on global route's parasitics, which is
+now on by default. Its sign-off (not recorded) passes IR drop (2.15%), routing
+(clean), DRC, LVS and equivalence, and leaves slack, clocks and electrical
+open: setup -158.8 ps at SS on 25 endpoints, the worst three from the scan
+entry registers into a tile's scan inputs, hold -11.6 ps at FF, 143 slew
+misses, port skew 80.1 ps. Flat timing at SS fell from -230.7 to -12.9 ps. The
+clock tree (skew 212.4 ps, insertion 637.3 ps), flat timing at both corners
+and the array branch check still fail. Every miss is a row of
+[signoff/pending](signoff/pending). `make signoff` last ran end to end from a
+clean checkout at commit 481b87d
+([runs/make_signoff_1.rst](runs/make_signoff_1.rst)), before these changes. Release 1.0 has not been built: the first release build, a
 clean `make signoff` at commit 7a70d3d, rebuilt the tile to tile run 4's
 figures (SIGNOFF PASS, and the release bars pass), but the kernel killed the
 top's detailed route for memory
@@ -79,21 +80,21 @@ reason from a report, a review or a failing test. At the freeze:
 | Top cells at first synthesis | about 14,000 (ceiling 28,000) | 22,053 | top run 11 |
 | Top placed setup slack at SS | within 47 ps of 0 | no violation | top run 16 (run 12: +23.5 ps) |
 | Top setup slack after the clock tree, placement parasitics | at least 0 | 0 (no violation), hold +1.1 ps | top run 16 |
-| Top global-route overflow | none left for detailed route | 574 | top run 29 (run 20: 292) |
-| Top detailed route | clean | 1 M4 spacing marker at a tile's edge | top run 29 (run 20: 0) |
-| Top setup slack at SS, routed and extracted | at least 0 | -158 ps (173 endpoints) | top run 29, `signoff` |
-| Top hold slack, routed and extracted | at least 0 | -35 ps at SS, -33 ps at FF | top run 29, `signoff` |
-| Whole-array flat timing at SS, both levels' SPEF | at least 0 | setup -230.7 ps, hold -35.0 ps; tile to tile setup +396.0 ps, hold +156.3 ps | top run 29, `make check-flat-timing` |
-| Clock insertion delay at SS | at most 595 ps | 619.9 ps | top run 29, `make check-clock-tree`, routed |
-| Clock skew over all registers at SS | at most 100 ps | 235.3 ps | top run 29, `make check-clock-tree`, routed |
-| Skew between neighbouring tiles | goal 20 ps | 51.0 ps (rows 1 to 3 within 20 ps) | top run 29, `make check-clock-tree`, routed |
-| Top hold buffer area | under 8% | 4.88% | top run 29, `make check-cell-mix` |
-| Top SLVT share | at most 25% | 0.05% | top run 29, `make check-cell-mix` |
-| Top static IR drop (share of 3%) | 2.75% | VDD 2.25%, VSS 2.86% | top run 29, `signoff` (recorded) |
-| Top slew and capacitance | Liberty and 320 ps | 485 pins over the slew limit, 3 over capacitance | top run 29, `signoff` |
+| Top global-route overflow | none left for detailed route | 612 | top run 33 (run 29: 574) |
+| Top detailed route | clean | clean | top run 33 (run 29: 1 marker) |
+| Top setup slack at SS, routed and extracted | at least 0 | -158.8 ps (25 endpoints, the worst 3 into a tile's scan inputs) | top run 33, `signoff` (run 29, recorded: -158 ps, 173 endpoints) |
+| Top hold slack, routed and extracted | at least 0 | -11.6 ps at FF | top run 33, `signoff` (run 29, recorded: -35 ps at SS, -33 ps at FF) |
+| Whole-array flat timing at SS, both levels' SPEF | at least 0 | setup -12.9 ps, hold -2.2 ps; at FF hold -11.6 ps; tile to tile setup +400.0 ps, hold +156.3 ps | top run 33, `make check-flat-timing` (run 29: -230.7 / -35.0 ps) |
+| Clock insertion delay at SS | at most 595 ps | 637.3 ps | top run 33, `make check-clock-tree`, routed (run 29: 619.9 ps) |
+| Clock skew over all registers at SS | at most 100 ps | 212.4 ps | top run 33, `make check-clock-tree`, routed (run 29: 235.3 ps) |
+| Skew between neighbouring tiles | goal 20 ps | 46.9 ps (rows 1 to 3 within 20 ps) | top run 33, `make check-clock-tree`, routed |
+| Top hold buffer area | under 8% | 5.91% | top run 33, `make check-cell-mix` (run 29: 4.88%) |
+| Top SLVT share | at most 25% | 0.05% | top run 33, `make check-cell-mix` |
+| Top static IR drop (share of 3%) | 2.75% | 2.15% (15.1 mV) | top run 33, `signoff` (run 29, recorded: VDD 2.25%, VSS 2.86%) |
+| Top slew and capacitance | Liberty and 320 ps | 143 pins over the slew limit | top run 33, `signoff` (run 29: 485 pins, 3 over capacitance) |
 | Top DRC | clean | clean in the rules judged (run 15: 920 markers of M7.W.2) | top run 20, `signoff` |
-| Top LVS, equivalence, gate simulation | clean | pass | top run 29, `signoff` |
-| Top routing | clean | 1 M4 spacing marker | top run 29, `signoff` |
+| Top LVS, equivalence, gate simulation | clean | pass | top run 33, `signoff` |
+| Top routing | clean | clean, DRC clean | top run 33, `signoff` |
 | Top scan chains | shift through every chain | 11 chains, 19,750 scan flops and 8 entry registers | top run 20, `make check-scan` (corrected count) |
 | Top die area (goal, outline frozen with the RTL) | at most 85,145 um2 | 85,141 um2 (267.462 x 318.330 um) | top run 20 |
 | Top channels | 4 to 10 um, empty | 4.032 um, empty, utilization 52.2% | top run 29, `make check-channels` |
