@@ -167,9 +167,12 @@ Branches / delay buffers        178 / 91  170 / 55
 =============================== ========= =========
 
 The strips took the same registers (48 south, 357 north, 82 west), but the repeat's latest
-register came 60 ps later and the tree had 29 fewer buffers. Which of the three differences
-(the branch search, the buffer distance, the thread count) made the tree different was not
-found, so the change is not adopted: the committed tree stage is still main's, and the
+register came 60 ps later and the tree had 29 fewer buffers. Variant 8 is variant 7 with
+``CTS_BUF_DISTANCE`` at 60 um again, at six threads: skew 130.3 ps, insertion 588.1 ps, top
+registers 457.9 to 588.1 ps, setup WNS -111.1 ps, hold WNS -80.2 ps at SS and -98.1 ps at FF
+(the flow's constraints). The buffer distance thus moves the tree by tens of ps, and the rest
+of the gap to variant 3 (the branch search or the thread count) was not separated. A tree
+that moves this much with such small changes is not a fix yet, so the change is not adopted: the committed tree stage is still main's, and the
 scripts of variant 7 are kept in ``runs/top_clock_window.patch`` for the next attempt.
 
 Not run or not checked
