@@ -132,7 +132,7 @@ run_check = mkdir -p $(CHECKS); ($(2)) > $(CHECKS)/$(1).log 2>&1; status=$$?; \
   echo "$${verdict:-$(1): no verdict} ($(CHECKS)/$(1).log)"; \
   [ -n "$$verdict" ] && exit $$status; exit 2
 
-.PHONY: check-reset-xsim check-scan check-cell-mix record release signoff
+.PHONY: check-reset-xsim check-scan check-scan-in-reach check-cell-mix record release signoff
 
 check-reset-xsim:
 	@$(call run_check,reset_xsim,scripts/check_reset_xsim.sh)
@@ -142,6 +142,11 @@ PART_STAGE ?= 6_final
 check-scan:
 	@$(call run_check,scan_$(LEVEL),$(PYTHON_EXE) scripts/check_scan.py --level $(LEVEL) --stage $(STAGE) \
 	  --part-stage $(PART_STAGE))
+
+# Proof behind the functional mode's false path to the tiles' scan_in pins (sdc/mta_top_func.sdc)
+check-scan-in-reach:
+	@$(call run_check,scan_in_reach_$(LEVEL),CHECK_DESIGN=$(LEVEL_DATABASE) \
+	  openroad -exit -no_splash -threads 2 scripts/check_scan_in_reach.tcl)
 
 check-cell-mix:
 	@$(call run_check,cell_mix_$(LEVEL)_$(STAGE),CHECK_DESIGN=$(LEVEL_DATABASE) \

@@ -10,8 +10,8 @@ export TMPDIR=/tmp
 out=build/signoff_all
 mkdir -p "$out"
 rm -f "$out"/*.rc
-steps="tile_build tile_signoff tile_scan tile_cell_mix tile_floorplan top_build top_signoff
-top_scan top_cell_mix top_floorplan top_channels top_array_branch flat_timing_slow
+steps="tile_build tile_signoff tile_scan tile_scan_in_reach tile_cell_mix tile_floorplan top_build
+top_signoff top_scan top_scan_in_reach top_cell_mix top_floorplan top_channels top_array_branch flat_timing_slow
 flat_timing_fast clock_tree reset_xsim"
 
 step() {
@@ -37,6 +37,7 @@ step tile_build make tile-abstract
 (
     step tile_signoff signoff run signoff/mta_tile.toml
     step tile_scan make check-scan LEVEL=tile STAGE=6_final
+    step tile_scan_in_reach make check-scan-in-reach LEVEL=tile STAGE=6_final
     step tile_cell_mix make check-cell-mix LEVEL=tile STAGE=6_final
     step tile_floorplan make tile-check-floorplan
 ) >/dev/null &
@@ -45,7 +46,7 @@ tile_checks=$!
 # Top
 step top_build make top-final
 wait "$tile_checks"
-for name in tile_signoff tile_scan tile_cell_mix tile_floorplan; do
+for name in tile_signoff tile_scan tile_scan_in_reach tile_cell_mix tile_floorplan; do
     cat "$out/$name.summary"
 done
 (
@@ -53,6 +54,7 @@ done
 ) >/dev/null &
 top_signoff=$!
 step top_scan make check-scan LEVEL=top STAGE=6_final
+step top_scan_in_reach make check-scan-in-reach LEVEL=top STAGE=6_final
 step top_cell_mix make check-cell-mix LEVEL=top STAGE=6_final
 step top_floorplan make top-check
 step top_channels make check-channels

@@ -15,3 +15,13 @@ set scan_data_pins [get_pins -quiet -hierarchical */SI]
 if {[llength $scan_data_pins]} {
   set_false_path -to $scan_data_pins
 }
+
+# Tile scan inputs
+# Inside each tile, every scan_in pin reaches only the SI pin of its chain's first scan flop
+# (through buffers at most), whose SE follows the tile's scan_en without inversion, and each
+# tile's scan_en follows the top's, held low here: so nothing reaching a tile's scan_in is
+# captured in this mode. The tile's timing view times these pins whatever scan_en is (top
+# run 33's worst setup paths, from the scan entry registers), so they are cut here; shift mode
+# times them. scripts/check_scan_in_reach.tcl proves the three conditions on the routed
+# databases of both levels (make check-scan-in-reach, run by make signoff).
+set_false_path -to [get_pins u_tile_r*_c*/scan_in*]
