@@ -67,6 +67,15 @@ if {![info exists scan_enable_held]} {
   set_max_delay [expr {10 * $clock_period}] -from [get_ports scan_en]
 }
 
+# The tiles' scan_in pins bind for setup in no mode: in func they are false (see
+# sdc/mta_top_func.sdc, proved by make check-scan-in-reach) and in shift the period is 10 ns.
+# Timed against the core period in the flow, they sent repair after top run 33's scan entry
+# paths (-158.8 ps over about 300 um) for nothing, so the flow gives them the shift period.
+# Hold stays. Sign-off's modes do not take this.
+if {![info exists scan_enable_held]} {
+  set_max_delay [expr {10 * $clock_period}] -to [get_pins u_tile_r*_c*/scan_in*]
+}
+
 set_input_delay {*}$ring_reference -max 5000 [get_ports {scan_in[10]}]
 set_input_delay {*}$ring_reference -min 0 [get_ports {scan_in[10]}]
 set_output_delay {*}$ring_reference -max 5000 [get_ports {scan_out[10]}]
