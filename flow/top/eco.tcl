@@ -190,7 +190,13 @@ for {set round 1} {$round <= $::env(ECO_ROUNDS)} {incr round} {
       lappend locked $inst
     }
   }
-  detailed_placement -max_displacement $::env(ECO_NEIGHBOUR_UM)
+  # Repair can drop a buffer over a tile, beyond any row within that reach (ECO trial on top
+  # run 33: wire10904, DPL-0036). Legalizing is then run again with the reach of the whole
+  # array; the locked cells still stay where they were routed.
+  if {[catch {detailed_placement -max_displacement $::env(ECO_NEIGHBOUR_UM)} message]} {
+    utl::warn FLW 995 "ECO round $round: legalizing failed ($message); again with a reach of 250 um"
+    detailed_placement -max_displacement 250
+  }
   foreach inst $locked {
     $inst setPlacementStatus PLACED
   }
