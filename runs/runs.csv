@@ -62,6 +62,6 @@ top_r31,top,route,,,,,,,tree onward from run 29's placement with the M6 bands ke
 top_r32,top,route,,,,612,,,release build of 7a70d3d (make signoff on a clean clone): detailed route killed for memory in its 3rd pass (11723 then 1177 violations) beside a second route and a sign-off; no routed top
 tile_r5,tile,signoff,0.0168,,0.0007,0,0,,release build of 7a70d3d: tile run 4 rebuilt with the same figures; SIGNOFF PASS (27 passed); release bars pass in a checkout with no lock beside it
 top_r33,top,signoff,-0.1588,,-0.0116,612,0,4191.4,7a70d3d with repair on global-route parasitics, from run 32 tree: route clean in 14 passes; flat SS setup -12.9 hold -2.2 ps; FF hold -11.6 ps; IR 2.15% pass; 143 slew pins; skew 212 ps insertion 637 ps; hold buffers 5.91%; sign-off not recorded
-top_r33e,top,signoff,,,,,5,,ECO trial 2 on run 33's route (one round, clock steps off; runs/top_eco_r33.rst): sign-off setup and hold pass at every mode and corner; 158 slew and 7 capacitance pins; 5 M6 spacing markers at the array clock row; hold buffers 6.82%; not adopted
+top_r33e,top,signoff,0.0010,,0.0065,,0,4240.2,ECO trial 2 on run 33's route (one round, clock steps off; runs/top_eco_r33.rst): sign-off setup and hold pass at every mode and corner; 158 slew and 7 capacitance pins; 5 M6 spacing markers at the array clock row; hold buffers 6.82%; DRC pass; not adopted
 top_r35,top,grt,,,,66,,,ring endpoint registers pre-placed from the array's west edge (runs/top_ring_crossing.rst): crossing nets 89 -> 24 and overflow 612 -> 66, but setup -328.7 ps before repair on the ring-to-core crossing into the event counters; not adopted
 top_r36,top,grt,,,,602,,,resistance-aware layer assignment from run 33's tree (runs/top_ring_crossing.rst): M7 demand 8.61% -> 9.84%, M3 overflow 390 -> 391, slew misses found 136 -> 138; stopped, not adopted
