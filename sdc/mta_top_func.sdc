@@ -23,5 +23,16 @@ if {[llength $scan_data_pins]} {
 # captured in this mode. The tile's timing view times these pins whatever scan_en is (top
 # run 33's worst setup paths, from the scan entry registers), so they are cut here; shift mode
 # times them. scripts/check_scan_in_reach.tcl proves the three conditions on the routed
-# databases of both levels (make check-scan-in-reach, run by make signoff).
-set_false_path -to [get_pins u_tile_r*_c*/scan_in*]
+# databases of both levels (make check-scan-in-reach, run by make signoff). Where the tiles
+# are read as netlists (the own flat checks), their scan_in pins are hierarchical and no
+# endpoint; the SI rule above then cuts the same paths at the flops, so only leaf pins are
+# named here (the release build's flat checks warned 32 times on the hierarchical ones).
+set tile_scan_pins {}
+foreach pin [get_pins u_tile_r*_c*/scan_in*] {
+  if {![get_property $pin is_hierarchical]} {
+    lappend tile_scan_pins $pin
+  }
+}
+if {[llength $tile_scan_pins]} {
+  set_false_path -to $tile_scan_pins
+}
