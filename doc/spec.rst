@@ -1110,6 +1110,17 @@ Each exception has a written reason in the constraints. Those planned are:
   ``scan_en`` at 0 every scan flop's mux selects ``D``, so a value at ``SI`` is
   never captured; OpenSTA still times the ``SI`` checks whatever ``SE``'s case.
   Shift mode times those paths at its own clock.
+- In func, the top's paths to the tiles' ``scan_in`` pins are false for the
+  same reason one level down. The tile's timing view times those pins whatever
+  ``scan_en`` is, and top run 33's three worst setup paths (-158.8 ps, from the
+  scan entry registers at the south edge into ``u_tile_r0_c0``) were such paths.
+  ``make check-scan-in-reach`` proves the three conditions on the routed
+  databases of both levels: each tile ``scan_in`` reaches only SI pins of scan
+  flops, through buffers at most; each such flop's ``SE`` follows the tile's
+  ``scan_en`` without inversion; and each tile's ``scan_en`` follows the top's
+  port, which func holds at 0. The check was seen failing on a tile whose
+  ``scan_in[0]`` also drives a flop's ``D`` and on a top whose
+  ``u_tile_r0_c0/scan_en`` hangs on ``rst_n`` (``tests/cases/scan_in_reach_bad.tcl``).
 - Paths between ``clk`` and ``ring_clk`` are bounded by a maximum delay of
   937 ps without clock latency, and have no hold check. Each such path is a
   request or acknowledge into a two-flop synchronizer, or data held still until
