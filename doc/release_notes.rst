@@ -95,8 +95,10 @@ Target                           What it does
 ================================ =============================================================
 ``make signoff``                 Both levels from their sources to GDS, then ``signoff`` at each
                                  level and the project's own checks
-``make release``                 ``signoff run --release --record`` at each level on those
-                                 results
+``make record``                  ``signoff run --record`` at each level on those results,
+                                 written to ``runs/signoff.csv`` (committed after it)
+``make release``                 ``signoff run --release`` at each level, which compares the
+                                 figures with that record and allows no open item
 ``make handoff``                 The views above, read back, into ``HANDOFF_DIR``
                                  (``flow/handoff.mk``)
 ``make handoff-pins``            The pin order tables under ``doc/pins`` from the databases

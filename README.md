@@ -134,7 +134,9 @@ SLVT share (`check-cell-mix`), floorplan and twin pins (`tile-check-floorplan`,
 `top-check`), channels (`check-channels`), flat timing of the whole array at
 each corner (`check-flat-timing`), clock skew and insertion delay
 (`check-clock-tree`), the array clock branch's routed wires
-(`check-array-branch`) and the reset simulation (`check-reset-xsim`). Each own
+(`check-array-branch`), the proof behind the functional mode's false path to
+the tiles' scan inputs (`check-scan-in-reach`) and the reset simulation
+(`check-reset-xsim`). Each own
 check prints one verdict line and was seen failing on a bad input in
 tests/cases/. The tile's sign-off and checks run beside the top's build, and
 the top's sign-off beside the top's own checks, once the tile's sign-off has
