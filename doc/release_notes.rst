@@ -8,32 +8,34 @@ Release 1.0 hands Helmsley-MTA to the cluster's top-level integrator as one hard
 block, ``mta_top``, with its eight ``mta_tile`` instances and eight SRAMs inside. How
 to drop it in is in :doc:`integration`.
 
-This page is the skeleton of the release. The places marked *from the release build*
-are filled from the release build's own results, and no figure on this page may be
-copied in from an earlier run. The release has not been built yet: the first release
-build (commit 7a70d3d, ``runs/make_signoff_2.rst``) passed the tile but lost the top's
-detailed route to the machine's memory.
-
-Where the top is not signed off, the release goes ahead from the best routed database,
-so that the integrator can start with fixed pins, outline, supply straps and clock entry
-points. Every miss then stands in ``signoff/pending`` with its figure and cause, is
-listed below, and the README says plainly that the block is not signed off.
+**Release 1.0 is not signed off.** The tile signs off (SIGNOFF PASS, and the release
+bars pass); the top does not (SIGNOFF FAIL, with setup and hold slack, clocks and slew
+open). Every figure on this page comes from the release build, ``runs/make_signoff_3.rst``.
+The release goes ahead from that build's routed databases, so that the integrator can
+start with fixed pins, outline, supply straps and clock entry points. Every miss stands
+in ``signoff/pending`` with its figure and cause and is listed below. The first attempt
+at a release build (commit 7a70d3d, ``runs/make_signoff_2.rst``) lost the top's detailed
+route to the machine's memory.
 
 Release commit
 ~~~~~~~~~~~~~~
 
-The release is tagged ``v1.0``. The design, constraints and flow at the tag are those of
-the release build's commit. The commits after it, up to the tag, change only the documents,
-the run records and ``signoff/pending``, none of which is an input of any build stage.
+The release is tagged ``v1.0``, on the branch ``release-1.0``. The design, constraints and
+flow at the tag are those of commit e7fca3e, from which the release build ran. The commits
+after it on that branch, up to the tag, change only the documents, the run records, the
+generated pin tables' head line and ``signoff/pending``, none of which is an input of any
+build stage. Later work on ``main`` does not change the release.
 
 =================================== ==============================================
 Item                                Value
 =================================== ==============================================
-Commit built                        *from the release build* (``make signoff`` on a
-                                    clean clone, build folder empty at the start)
-Top database (``mta_top``)          *from the release build* (run name, md5 of ``6_final.odb``)
-Tile database (``mta_tile``)        *from the release build* (the same)
-Hand-off built                      *from the release build* (``make handoff`` in the same checkout)
+Commit built                        e7fca3e (``make signoff NUM_CORES=8`` on a clean
+                                    clone beside the locked limits, build folder empty
+                                    at the start, 2026-12-21 17:54 UTC)
+Top database (``mta_top``)          top run 34, ``6_final.odb`` md5 d3329e7fd918...
+Tile database (``mta_tile``)        tile run 6, ``6_final.odb`` md5 f8edfa2ae3f6...
+Hand-off built                      ``make handoff`` in the same checkout, 2026-12-21
+                                    22:11 UTC, 11 min 23 s, ``HANDOFF PASS``
 =================================== ==============================================
 
 The release build's runs are named in ``runs/runs.csv`` and recorded in ``runs/``.
@@ -108,25 +110,34 @@ Target                           What it does
 Figures of the release build
 ~~~~~~~~~~~~~~~~~~~~~~~~~~~~
 
-Every figure below comes from the release build, and the sign-off figures are recorded in ``runs/signoff.csv``.
+Every figure below comes from the release build (commit e7fca3e, tile run 6 and top run
+34), and sign-off's figures are recorded in ``runs/signoff.csv`` by ``make record`` on
+those results.
 
-==================================== ===================== ==========================
+==================================== ===================== ==================================
 Figure                               Target                Release 1.0
-==================================== ===================== ==========================
-Tile sign-off verdict                SIGNOFF PASS          *from the release build*
-Top sign-off verdict                 SIGNOFF PASS          *from the release build*
-Setup slack, func, SS (top / tile)   0 or more             *from the release build*
-Hold slack, func, SS and FF          0 or more             *from the release build*
-Clock insertion delay at SS / FF     at most 595 ps at SS  *from the release build*
-Clock skew, all registers, SS        at most 100 ps        *from the release build*
-Static IR drop, tile / top           0.25% / 2.75%         *from the release build*
-Power on the workload, top / tile    (none)                *from the release build*
-Supply current at 0.70 V             (none)                *from the release build*
-DRC, LVS (top / tile)                clean                 *from the release build*
-Pin order check                      PIN ORDER PASS        *from the release build*
-``make handoff``                     HANDOFF PASS          *from the release build*,
-                                                           with its run time
-==================================== ===================== ==========================
+==================================== ===================== ==================================
+Tile sign-off verdict                SIGNOFF PASS          SIGNOFF PASS (28 passed); release
+                                                           bars pass (SIGNOFF PASS)
+Top sign-off verdict                 SIGNOFF PASS          SIGNOFF FAIL (26 passed; open:
+                                                           slack, clocks, electrical); the
+                                                           release bars fail on those items
+Setup slack, func, SS (top / tile)   0 or more             -21.4 ps (29 endpoints) / +16.8 ps
+Hold slack, top, SS and FF           0 or more             +11.9 ps at SS, -12.7 ps at FF
+                                                           (101 endpoints); tile +0.7 ps at FF
+Clock insertion delay at SS / FF     at most 595 ps at SS  640.0 ps at SS, 422.5 ps at FF
+Clock skew, all registers, SS        at most 100 ps        214.4 ps
+Static IR drop, tile / top           0.25% / 2.75%         0.124% / 2.15% (15.1 mV)
+Power on the workload, top / tile    (none)                181.8 mW / 11.36 mW (the SRAMs'
+                                                           share an estimate)
+Supply current at 0.70 V             (none)                259.8 mA into the block's VDD
+DRC, LVS (top / tile)                clean                 clean in the rules judged, LVS
+                                                           pass, at both levels
+Pin order check                      PIN ORDER PASS        PIN ORDER PASS (959 top pins,
+                                                           334 tile twin pairs)
+``make handoff``                     HANDOFF PASS          HANDOFF PASS, 24 views, 11 min
+                                                           23 s
+==================================== ===================== ==================================
 
 Pending rows at the release
 ~~~~~~~~~~~~~~~~~~~~~~~~~~~
@@ -136,11 +147,34 @@ any row below stands. These are the rows of ``signoff/pending`` at the tag, each
 figure from the release build and its cause. Rows named ``mta_top:...`` are sign-off's
 own checks; the others are the project's own checks.
 
-================================ ==============================================
+================================ ===============================================================
 Row                              Figure and cause
-================================ ==============================================
-*from the release build*         *from the release build*
-================================ ==============================================
+================================ ===============================================================
+``mta_top:slack``                Setup -21.4 ps at SS on 29 endpoints, the result queue's write
+                                 pointer into a result SRAM's write data; hold -12.7 ps at FF on
+                                 101 endpoints, the op queue's buffer registers into the SRAMs'
+                                 write data. Both rest on the SRAM's typical-only view. The ECO
+                                 on a routed database is off by default.
+``mta_top:electrical``           232 pins over the 320 ps slew limit at SS, worst 0.88 ns. The
+                                 ring endpoint's registers were placed in the north strip, away
+                                 from the ring pins on the south edge, so each ring net crosses
+                                 the tile array unbuffered on M3 in the channel between the tile
+                                 columns, and the ``ring_clk`` tree with them.
+``mta_top:clocks``               Port skew 79.4 ps at SS against 46.85 ps (``control_rst_n``
+                                 early); clock slew 346 ps at TT at the ring endpoint's
+                                 registers, 121 pins over 60 ps (the same cause).
+``top_clock_skew``               214.4 ps over all ``clk`` registers at SS against 100 ps: the
+                                 top's registers from 425.6 to 640.0 ps, one H-tree drawn over
+                                 the three strips.
+``top_insertion_delay``          640.0 ps at SS against 595 ps, at the far end of the north
+                                 strip's ungated tree.
+``tile_to_tile_skew``            24.1 ps between ``u_tile_r0_c0`` and ``u_tile_r0_c1`` against
+                                 the 20 ps goal: the east column 15 to 24 ps after the west.
+``flat_timing_slow``             Setup -21.4 ps, hold -8.4 ps at SS, flat over both levels.
+``flat_timing_fast``             Hold -15.8 ps at FF, flat over both levels.
+``top_array_branch``             The H's root net 72% on M7, the south trunk 89% on M7, row 0's
+                                 net 65% on M6, against the rule of wholly on those layers.
+================================ ===============================================================
 
 Known limits of the kit
 ~~~~~~~~~~~~~~~~~~~~~~~

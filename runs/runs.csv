@@ -62,3 +62,5 @@ top_r31,top,route,,,,,,,tree onward from run 29's placement with the M6 bands ke
 top_r32,top,route,,,,612,,,release build of 7a70d3d (make signoff on a clean clone): detailed route killed for memory in its 3rd pass (11723 then 1177 violations) beside a second route and a sign-off; no routed top
 tile_r5,tile,signoff,0.0168,,0.0007,0,0,,release build of 7a70d3d: tile run 4 rebuilt with the same figures; SIGNOFF PASS (27 passed); release bars pass in a checkout with no lock beside it
 top_r33,top,signoff,-0.1588,,-0.0116,612,0,4191.4,7a70d3d with repair on global-route parasitics, from run 32 tree: route clean in 14 passes; flat SS setup -12.9 hold -2.2 ps; FF hold -11.6 ps; IR 2.15% pass; 143 slew pins; skew 212 ps insertion 637 ps; hold buffers 5.91%; sign-off not recorded
+tile_r6,tile,signoff,0.0168,,0.0007,0,0,3150.3,release 1.0 build of e7fca3e (make signoff on a clean clone beside the lock): tile run 4's figures again; SIGNOFF PASS (28 passed); record unchanged; release bars pass
+top_r34,top,signoff,-0.0214,,-0.0127,612,0,4194.6,release 1.0 build of e7fca3e at 8 threads: route clean in 11 passes; SIGNOFF FAIL (26 passed; open slack clocks electrical); setup -21.4 ps SS, hold -12.7 ps FF; 232 slew pins; IR 2.15%; 181.8 mW; skew 214.4 insertion 640.0 ps; hold buffers 5.98%; handoff pass; recorded

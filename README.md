@@ -10,41 +10,43 @@ under a top (`mta_top`) with decode and scoreboard, feeders, two SRAM queues
 and a register ring. The specification is in [doc/spec.rst](doc/spec.rst) and
 everything seen at the ports in [doc/interface.rst](doc/interface.rst).
 
-![Routed tile, 108 x 54 um](runs/tile_r4_final.png)
+![Top, 267.5 x 318.3 um: tiles (blue), SRAMs (tan), top cells (grey), channels and keep-out (hatched); release 1.0, top run 34](runs/top_r34_final.png)
 
-**Status: not signed off.** Both levels are built at full size. The tile
-(above) is routed and its own `signoff run` gives SIGNOFF PASS (tile run 4,
-figures in runs/signoff.csv); its timing views are now written from an SDC
-without `set_driving_cell`, one corner a session, and `signoff run` on tile run
-4 with those views gives SIGNOFF PASS again. The top of record (the last
-sign-off recorded in runs/signoff.csv) is top run 29
-([runs/top_r29.rst](runs/top_r29.rst)), with SIGNOFF FAIL on IR drop (VSS
-2.86% against 2.75%). The latest top is top run 33
-([runs/top_r33.rst](runs/top_r33.rst)): commit 7a70d3d, with the M8 straps
-reassigned to the feed rows and repair on global route's parasitics, which is
-now on by default. Its sign-off (not recorded) passes IR drop (2.15%), routing
-(clean), DRC, LVS and equivalence, and leaves slack, clocks and electrical
-open: setup -158.8 ps at SS on 25 endpoints, the worst three from the scan
-entry registers into a tile's scan inputs, hold -11.6 ps at FF, 143 slew
-misses, port skew 80.1 ps. Flat timing at SS fell from -230.7 to -12.9 ps. The
-clock tree (skew 212.4 ps, insertion 637.3 ps), flat timing at both corners
-and the array branch check still fail. Every miss is a row of
-[signoff/pending](signoff/pending). `make signoff` last ran end to end from a
-clean checkout at commit 481b87d
-([runs/make_signoff_1.rst](runs/make_signoff_1.rst)), before these changes. Release 1.0 has not been built: the first release build, a
-clean `make signoff` at commit 7a70d3d, rebuilt the tile to tile run 4's
-figures (SIGNOFF PASS, and the release bars pass), but the kernel killed the
-top's detailed route for memory
-([runs/make_signoff_2.rst](runs/make_signoff_2.rst)).
+**Release 1.0 (tag `v1.0`, built from commit e7fca3e). Not signed off.** The
+release build is one `make signoff` on a clean checkout of commit e7fca3e
+beside the locked limits ([runs/make_signoff_3.rst](runs/make_signoff_3.rst)):
+tile run 6 and top run 34. The tile signs off: SIGNOFF PASS, and `signoff run
+--release` passes. The top does not: its sign-off gives SIGNOFF FAIL, with
+DRC, LVS, routing, IR drop (2.15%), power, equivalence and the gate
+simulation passing, and four groups open, each a row of
+[signoff/pending](signoff/pending):
+
+- slack: setup -21.4 ps at SS on 29 endpoints (the result queue's write
+  pointer into an SRAM's write data) and hold -12.7 ps at FF on 101 endpoints
+  (the op queue's buffer registers into the SRAMs' write data), both resting
+  on the SRAM's typical-only view;
+- electrical: 232 pins over the 320 ps slew limit at SS, nearly all on ring
+  nets that cross the tile array unbuffered because the ring endpoint was
+  placed in the north strip against the floorplan
+  ([runs/top_ring_crossing.rst](runs/top_ring_crossing.rst));
+- clocks: port skew 79.4 ps against 46.85 ps, and clock slew 346 ps at TT on
+  the same ring registers;
+- the own checks: clock skew 214.4 ps and insertion 640.0 ps at SS (limits
+  100 and 595 ps), neighbouring tiles 24.1 ps (goal 20), flat timing at both
+  corners, and the array clock branch's layers.
+
+The release goes ahead from these databases so that the cluster can place
+the block with its pins, outline, supply straps and clock entry points fixed;
+`make handoff` builds the views ([doc/integration.rst](doc/integration.rst),
+[doc/release_notes.rst](doc/release_notes.rst)).
 
 The array's clock branch is an H of row drivers held on M6 and M7 by the flow's
 own route guides, and clock gates whose registers spread over more than 60 um
 are copied per group of registers (the specification's Clocking section, runs
-28 and 29): the latest register moved from 790 to 620 ps and hold buffers from
-11.65% to 4.88% of the top's cell area. The top's flow has a timing ECO on the
-routed database (`flow/top/eco.tcl`), now in rounds with gated-branch and
-early-register clock steps; it is off by default (`TOP_ECO=1`), and its first
-run on run 29 was stopped in its detailed route for time.
+28 and 29). Repair on global route's parasitics is on, and the functional mode
+cuts the paths into the tiles' scan inputs, with a proof (`make
+check-scan-in-reach`). The flow's timing ECO on the routed database
+(`flow/top/eco.tcl`) is off by default (`TOP_ECO=1`).
 
 **RTL freeze.** The RTL is frozen from commit f1d1ff5 on. Later changes need a
 reason from a report, a review or a failing test. At the freeze:
@@ -60,51 +62,59 @@ reason from a report, a review or a failing test. At the freeze:
 
 ## Targets and results
 
-| Target (specification) | Limit | Measured | Run |
+| Target (specification) | Limit | Measured | Run and commit |
 |---|---|---|---|
-| Outer products per cycle into one ZA tile | at least 1.0 | 1.0 | bench run `workload` |
-| Slice read latency, empty queues | at most 16 cycles | 12 | bench run `workload` |
-| Outer products per cycle, 2 multipliers per cell | 0.5 expected | 0.5 | `make bench-mults2` |
-| Tile cells at first synthesis | about 25,000 (ceiling 50,000) | 21,542 | tile run 3 |
-| Tile setup slack at SS, routed and extracted | at least 0 | +16.8 ps | tile run 4, `signoff` |
-| Tile hold slack at FF, routed and extracted | at least 0 | +0.7 ps | tile run 4, `signoff` |
-| Tile hold buffer area | under 8% | 4.15% | tile run 4, `make check-cell-mix` |
-| Tile SLVT share | at most 25% | 0.43% | tile run 4, `make check-cell-mix` |
-| Tile utilization | 58% | 57.8% | tile run 4 |
-| Tile die area (goal, outline frozen with the RTL) | at most 5,833 um2 | 5,832 um2 (108.000 x 54.000 um) | tile run 4 |
-| Tile static IR drop (share of 3%) | 0.25% | 0.124% at 11.4 mW | tile run 4, `signoff` |
-| Tile DRC, LVS, equivalence, crossings | clean | pass | tile run 4, `signoff` |
-| Tile scan chains | shift through every chain | 4 chains, 1,806 flops | tile run 4, `make check-scan` |
-| Coverage, lines and branches | 90% | 100% and 99.3% | `signoff --only coverage` at the top |
-| Mutants caught | 26 of 30, 14 of 20 control | 29 and 16 | `signoff --only mutants` at the top |
-| Top cells at first synthesis | about 14,000 (ceiling 28,000) | 22,053 | top run 11 |
-| Top placed setup slack at SS | within 47 ps of 0 | no violation | top run 16 (run 12: +23.5 ps) |
-| Top setup slack after the clock tree, placement parasitics | at least 0 | 0 (no violation), hold +1.1 ps | top run 16 |
-| Top global-route overflow | none left for detailed route | 612 | top run 33 (run 29: 574) |
-| Top detailed route | clean | clean | top run 33 (run 29: 1 marker) |
-| Top setup slack at SS, routed and extracted | at least 0 | -158.8 ps (25 endpoints, the worst 3 into a tile's scan inputs) | top run 33, `signoff` (run 29, recorded: -158 ps, 173 endpoints) |
-| Top hold slack, routed and extracted | at least 0 | -11.6 ps at FF | top run 33, `signoff` (run 29, recorded: -35 ps at SS, -33 ps at FF) |
-| Whole-array flat timing at SS, both levels' SPEF | at least 0 | setup -12.9 ps, hold -2.2 ps; at FF hold -11.6 ps; tile to tile setup +400.0 ps, hold +156.3 ps | top run 33, `make check-flat-timing` (run 29: -230.7 / -35.0 ps) |
-| Clock insertion delay at SS | at most 595 ps | 637.3 ps | top run 33, `make check-clock-tree`, routed (run 29: 619.9 ps) |
-| Clock skew over all registers at SS | at most 100 ps | 212.4 ps | top run 33, `make check-clock-tree`, routed (run 29: 235.3 ps) |
-| Skew between neighbouring tiles | goal 20 ps | 46.9 ps (rows 1 to 3 within 20 ps) | top run 33, `make check-clock-tree`, routed |
-| Top hold buffer area | under 8% | 5.91% | top run 33, `make check-cell-mix` (run 29: 4.88%) |
-| Top SLVT share | at most 25% | 0.05% | top run 33, `make check-cell-mix` |
-| Top static IR drop (share of 3%) | 2.75% | 2.15% (15.1 mV) | top run 33, `signoff` (run 29, recorded: VDD 2.25%, VSS 2.86%) |
-| Top slew and capacitance | Liberty and 320 ps | 143 pins over the slew limit | top run 33, `signoff` (run 29: 485 pins, 3 over capacitance) |
-| Top DRC | clean | clean in the rules judged (run 15: 920 markers of M7.W.2) | top run 20, `signoff` |
-| Top LVS, equivalence, gate simulation | clean | pass | top run 33, `signoff` |
-| Top routing | clean | clean, DRC clean | top run 33, `signoff` |
-| Top scan chains | shift through every chain | 11 chains, 19,750 scan flops and 8 entry registers | top run 20, `make check-scan` (corrected count) |
-| Top die area (goal, outline frozen with the RTL) | at most 85,145 um2 | 85,141 um2 (267.462 x 318.330 um) | top run 20 |
-| Top channels | 4 to 10 um, empty | 4.032 um, empty, utilization 52.2% | top run 29, `make check-channels` |
+| Outer products per cycle into one ZA tile | at least 1.0 | 1.0 | bench run `workload` in top run 34, e7fca3e's `signoff` |
+| Slice read latency, empty queues | at most 16 cycles | 12 | bench run `workload` in top run 34, e7fca3e's `signoff` |
+| Outer products per cycle, 2 multipliers per cell | 0.5 expected | 0.5 | `make bench-mults2`, CI at the release commit |
+| Tile cells at first synthesis | about 25,000 (ceiling 50,000) | 21,542 | tile run 6, e7fca3e (as tile run 3) |
+| Tile setup slack at SS, routed and extracted | at least 0 | +16.8 ps | tile run 6, e7fca3e, `signoff` |
+| Tile hold slack at FF, routed and extracted | at least 0 | +0.7 ps | tile run 6, e7fca3e, `signoff` |
+| Tile hold buffer area | under 8% | 4.15% | tile run 6, e7fca3e, `make check-cell-mix` |
+| Tile SLVT share | at most 25% | 0.43% | tile run 6, e7fca3e, `make check-cell-mix` |
+| Tile utilization | 58% | 57.8% | tile run 6, e7fca3e |
+| Tile die area (goal, outline frozen with the RTL) | at most 5,833 um2 | 5,832 um2 (108.000 x 54.000 um) | tile run 6, e7fca3e, `signoff` |
+| Tile static IR drop (share of 3%) | 0.25% | 0.124% at 11.36 mW | tile run 6, e7fca3e, `signoff` |
+| Tile DRC, LVS, equivalence, crossings | clean | pass | tile run 6, e7fca3e, `signoff` |
+| Tile sign-off | SIGNOFF PASS | SIGNOFF PASS (28 passed); release bars pass | tile run 6, e7fca3e, `signoff`, `signoff --release` |
+| Tile scan chains | shift through every chain | 4 chains, 1,806 flops | tile run 6, e7fca3e, `make check-scan` |
+| Coverage, lines and branches | 90% | 100% and 99.3% | top run 34, e7fca3e, `signoff` |
+| Mutants caught | 26 of 30, 14 of 20 control | 29 of 30 and 16 of 20 | top run 34, e7fca3e, `signoff` |
+| Top cells at first synthesis | about 14,000 (ceiling 28,000) | 22,037 (sign-off's count) | top run 34, e7fca3e, `signoff` |
+| Top placed setup slack at SS | within 47 ps of 0 | no violation | top run 34, e7fca3e, placement repair |
+| Top setup slack after the clock tree, placement parasitics | at least 0 | -0.8 ps, hold -14.3 ps | top run 34, e7fca3e, tree stage |
+| Top global-route overflow | none left for detailed route | 612 | top run 34, e7fca3e |
+| Top detailed route | clean | clean after 11 passes | top run 34, e7fca3e, `signoff` routing |
+| Top setup slack at SS, routed and extracted | at least 0 | -21.4 ps (29 endpoints, result queue write pointer into an SRAM) | top run 34, e7fca3e, `signoff` |
+| Top hold slack, routed and extracted | at least 0 | +11.9 ps at SS, -12.7 ps at FF (101 endpoints, op queue into the SRAMs' write data) | top run 34, e7fca3e, `signoff` |
+| Whole-array flat timing, both levels' SPEF | at least 0 | SS setup -21.4 ps, hold -8.4 ps; FF hold -15.8 ps; tile to tile setup +435.1 ps, hold +66.3 ps (FF) | top run 34, e7fca3e, `make check-flat-timing` |
+| Clock insertion delay at SS | at most 595 ps | 640.0 ps | top run 34, e7fca3e, `make check-clock-tree` |
+| Clock skew over all registers at SS | at most 100 ps | 214.4 ps | top run 34, e7fca3e, `make check-clock-tree` |
+| Skew between neighbouring tiles | goal 20 ps | 24.1 ps (rows within 8 ps) | top run 34, e7fca3e, `make check-clock-tree` |
+| Port skew and clock slew | sign-off's bars (46.85 ps; 60 ps at TT) | 79.4 ps; 346 ps at TT, 121 pins | top run 34, e7fca3e, `signoff` |
+| Top hold buffer area | under 8% | 5.98% | top run 34, e7fca3e, `make check-cell-mix` |
+| Top SLVT share | at most 25% | 0.05% | top run 34, e7fca3e, `make check-cell-mix` |
+| Top static IR drop (share of 3%) | 2.75% | 2.15%, 15.1 mV | top run 34, e7fca3e, `signoff` |
+| Top power on the sustained workload (TT) | (none) | 181.8 mW, 259.8 mA at 0.70 V (estimate: SRAM power from a typical-only view) | top run 34, e7fca3e, `signoff` |
+| Top slew and capacitance | Liberty and 320 ps | 232 pins over the slew limit at SS | top run 34, e7fca3e, `signoff` |
+| Top DRC | clean | clean in the rules judged (173 of 864 windows) | top run 34, e7fca3e, `signoff` |
+| Top LVS, equivalence, gate simulation | clean | pass | top run 34, e7fca3e, `signoff` |
+| Top scan chains | shift through every chain | 11 chains, 19,750 scan flops and 8 entry registers | top run 34, e7fca3e, `make check-scan` |
+| Top die area (goal, outline frozen with the RTL) | at most 85,145 um2 | 85,141 um2 (267.462 x 318.330 um) | top run 34, e7fca3e, `signoff` |
+| Top channels, utilization | 4 to 10 um, empty; 52% | 4.032 um, empty; 52.6% | top run 34, e7fca3e, `make check-channels` |
+| Top sign-off | SIGNOFF PASS | SIGNOFF FAIL (slack, clocks, electrical open) | top run 34, e7fca3e, `signoff` |
+| Hand-off | HANDOFF PASS, PIN ORDER PASS | both pass, 24 views in 11 min 23 s | `make handoff` on top run 34, e7fca3e and tile run 6, e7fca3e |
 
-Figures marked as estimates come from placement parasitics, before routing.
-Top timing and power figures on paths and cells that touch the SRAMs rest on
-the SRAM's typical-only timing view and are estimates. The tile's figures come
-from tile run 4 (recorded at commit 2d05e01; rebuilds from the committed files
-gave the same figures); the bench's from the current RTL. Figures from runs are recorded in [runs/runs.csv](runs/runs.csv), with a
-short record of each run that decided something in runs/.
+Every figure in the table comes from the release build (commit e7fca3e: tile
+run 6, top run 34, [runs/make_signoff_3.rst](runs/make_signoff_3.rst)), except
+the two-multiplier bench, which CI runs. The tile's figures equal tile run 4's,
+recorded at commit 2d05e01 and rebuilt three times since with the same
+figures. The two placement-stage rows rest on placement parasitics, before
+routing. Top timing and power figures on paths and cells that touch the SRAMs
+rest on the SRAM's typical-only timing view and are estimates. Sign-off's
+figures of the release build are recorded in runs/signoff.csv (`make
+record`), and every run's in [runs/runs.csv](runs/runs.csv), with a short
+record of each run that decided something in runs/.
 
 ## Tools
 
@@ -151,12 +161,15 @@ committed, run the release bars at each level (`signoff run --release`, into
 build/signoff_release/), which compare the figures with it and allow no open
 item. Sign-off refuses to record in a release run, hence the two steps.
 
-The detailed router holds about 18 GB on the top at 8 threads. On a 47 GB
-machine `make signoff` should run alone, or beside at most one other detailed
-route and nothing else: with a second route and a sign-off beside it, the
-kernel killed its route for memory (runs/make_signoff_2.rst). From a clean
-checkout it took 3 h 51 min at 8 threads (runs/make_signoff_1.rst); it ends
-with an error while any own check fails.
+The detailed router holds about 18 to 19.4 GB on the top at 8 threads. On a
+47 GB machine `make signoff` should run alone, or beside at most one other
+detailed route and nothing else: with a second route and a sign-off beside
+it, the kernel killed its route for memory (runs/make_signoff_2.rst). From a
+clean checkout it took 3 h 51 min at 8 threads at commit 481b87d
+(runs/make_signoff_1.rst) and about 5 h at commit e7fca3e, the release build,
+with repair on global route (44 min) and one other route beside it
+(runs/make_signoff_3.rst); it ends with an error while any own check fails.
+`make handoff` then takes about 11 minutes.
 
 Stages have their own targets (`make tile-synth`, `tile-place`, `tile-cts`,
 `tile-route`, `tile-final`, `tile-abstract`, `top-synth`, `top-place`,
