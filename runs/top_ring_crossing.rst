@@ -100,6 +100,9 @@ Setup at global route, before its repair     -255.9 ps, 343       -328.7 ps, 1,0
                                              endpoints, worst at  endpoints, worst at
                                              ``scan_out[0]``      the core registers'
                                                                   event counters
+Setup at global route, after its repair      -97.5 ps             -314.8 ps, 1,052
+                                                                  endpoints (stopped
+                                                                  in the hold pass)
 ============================================ ==================== ======================
 
 The new worst paths are the ring-to-core crossing, which the constraints bound to one core
