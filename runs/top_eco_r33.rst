@@ -39,12 +39,14 @@ Nets rerouted                               (none)              1,188
 Detailed route                              (none)              91 min, 0 violations
 =========================================== =================== ===================
 
-Sign-off on the result (``--out``, not recorded):
+Sign-off on the result (``--out``, not recorded) gives SIGNOFF FAIL (24 passed; failed:
+routing, slack, record; open: clocks, electrical):
 
 ============== ================================================================================
 Group          Result
 ============== ================================================================================
-slack          every setup and hold item passes in both modes at SS, TT and FF; the group
+slack          every setup and hold item passes in both modes at SS, TT and FF (setup
+               +1.0 ps, hold +6.5 ps at their worst); the group
                fails only because the pending row ``mta_top:slack`` no longer covers a miss
 clocks         port skew 79.7 ps at SS (``control_rst_n``, no clock step acted), clock slew
                380 ps at TT at ``u_ring_endpoint.ring_out[12]``, 121 pins over
@@ -53,7 +55,8 @@ electrical     158 pins over the slew limit at SS, worst 2.30 ns at ``wire7167/A
 routing        5 M6 spacing markers between the array clock row net ``clkarray_r0_out`` and
                nets that the ECO rerouted (``net10882``, ``net10939``, ``net10951``, ...) at x
                155.6 to 156.8 um, y 259.2 to 259.9 um, although the ECO's router reported 0
-ir, lvs, power pass (IR drop, LVS and power as run 33)
+ir, lvs,       pass: IR drop 2.15% (run 33: 2.15%), power 181.9 mW (181.8 mW), DRC on
+power, drc     173 of the die's 864 windows; cell area 4,240.2 um2 (4,191.4 um2)
 ============== ================================================================================
 
 Own checks: hold buffers 6.82% of cell area (pass; run 33: 5.91%); flat timing at SS setup
