@@ -64,7 +64,6 @@ tile_r5,tile,signoff,0.0168,,0.0007,0,0,,release build of 7a70d3d: tile run 4 re
 top_r33,top,signoff,-0.1588,,-0.0116,612,0,4191.4,7a70d3d with repair on global-route parasitics, from run 32 tree: route clean in 14 passes; flat SS setup -12.9 hold -2.2 ps; FF hold -11.6 ps; IR 2.15% pass; 143 slew pins; skew 212 ps insertion 637 ps; hold buffers 5.91%; sign-off not recorded
 tile_r6,tile,signoff,0.0168,,0.0007,0,0,3150.3,release 1.0 build of e7fca3e (make signoff on a clean clone beside the lock): tile run 4's figures again; SIGNOFF PASS (28 passed); record unchanged; release bars pass
 top_r34,top,signoff,-0.0214,,-0.0127,612,0,4194.6,release 1.0 build of e7fca3e at 8 threads: route clean in 11 passes; SIGNOFF FAIL (26 passed; open slack clocks electrical); setup -21.4 ps SS, hold -12.7 ps FF; 232 slew pins; IR 2.15%; 181.8 mW; skew 214.4 insertion 640.0 ps; hold buffers 5.98%; handoff pass; recorded
-top_r33e,top,signoff,,,,,5,,ECO trial 2 on run 33's route (one round, clock steps off; runs/top_eco_r33.rst): sign-off setup and hold pass at every mode and corner; 158 slew and 7 capacitance pins; 5 M6 spacing markers at the array clock row; hold buffers 6.82%; not adopted
 top_r33e,top,signoff,0.0010,,0.0065,,0,4240.2,ECO trial 2 on run 33's route (one round, clock steps off; runs/top_eco_r33.rst): sign-off setup and hold pass at every mode and corner; 158 slew and 7 capacitance pins; 5 M6 spacing markers at the array clock row; hold buffers 6.82%; DRC pass; not adopted
 top_r35,top,grt,,,,66,,,ring endpoint registers pre-placed from the array's west edge (runs/top_ring_crossing.rst): crossing nets 89 -> 24 and overflow 612 -> 66, but setup -328.7 ps before repair on the ring-to-core crossing into the event counters; not adopted
 top_r36,top,grt,,,,602,,,resistance-aware layer assignment from run 33's tree (runs/top_ring_crossing.rst): M7 demand 8.61% -> 9.84%, M3 overflow 390 -> 391, slew misses found 136 -> 138; stopped, not adopted
