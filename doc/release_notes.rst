@@ -120,8 +120,9 @@ Figure                               Target                Release 1.0
 Tile sign-off verdict                SIGNOFF PASS          SIGNOFF PASS (28 passed); release
                                                            bars pass (SIGNOFF PASS)
 Top sign-off verdict                 SIGNOFF PASS          SIGNOFF FAIL (26 passed; open:
-                                                           slack, clocks, electrical); the
-                                                           release bars fail on those items
+                                                           slack, clocks, electrical); release
+                                                           bars SIGNOFF FAIL (27 passed;
+                                                           failed: slack, clocks, electrical)
 Setup slack, func, SS (top / tile)   0 or more             -21.4 ps (29 endpoints) / +16.8 ps
 Hold slack, top, SS and FF           0 or more             +11.9 ps at SS, -12.7 ps at FF
                                                            (101 endpoints); tile +0.7 ps at FF

@@ -83,7 +83,10 @@ Cell area               4,194.6 um2 (4,191.4 um2)
 
 ``make record`` then wrote these figures to ``runs/signoff.csv`` in a run of its own
 (SIGNOFF OPEN: 26 passed; open: slack, clocks, electrical), and ``signoff run --release``
-ran on the same results (*release bars below*).
+ran on the same results, with the record committed beside it: ``SIGNOFF FAIL mta_top (not
+signed off): 27 passed; failed: slack, clocks, electrical``. The release bars allow no open
+item, so the pending rows count as failures there; ``record`` now passes. The tile's release
+bars pass (SIGNOFF PASS, 28 passed).
 
 Hand-off
 --------
