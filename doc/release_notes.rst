@@ -20,7 +20,7 @@ route to the machine's memory.
 Release commit
 ~~~~~~~~~~~~~~
 
-The release is tagged ``v1.0``, on the branch ``release-1.0``. The design, constraints and
+The release is tagged ``v1.0`` (commit 3fa5e30), on the branch ``release-1.0``. The design, constraints and
 flow at the tag are those of commit e7fca3e, from which the release build ran. The commits
 after it on that branch, up to the tag, change only the documents, the run records, the
 generated pin tables' head line and ``signoff/pending``, none of which is an input of any

@@ -12,7 +12,7 @@ everything seen at the ports in [doc/interface.rst](doc/interface.rst).
 
 ![Top, 267.5 x 318.3 um: tiles (blue), SRAMs (tan), top cells (grey), channels and keep-out (hatched); release 1.0, top run 34](runs/top_r34_final.png)
 
-**Release 1.0 (tag `v1.0`, built from commit e7fca3e). Not signed off.** The
+**Release 1.0 (tag `v1.0` at commit 3fa5e30, built from commit e7fca3e). Not signed off.** The
 release build is one `make signoff` on a clean checkout of commit e7fca3e
 beside the locked limits ([runs/make_signoff_3.rst](runs/make_signoff_3.rst)):
 tile run 6 and top run 34. The tile signs off: SIGNOFF PASS, and `signoff run
