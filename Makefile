@@ -132,10 +132,14 @@ run_check = mkdir -p $(CHECKS); ($(2)) > $(CHECKS)/$(1).log 2>&1; status=$$?; \
   echo "$${verdict:-$(1): no verdict} ($(CHECKS)/$(1).log)"; \
   [ -n "$$verdict" ] && exit $$status; exit 2
 
-.PHONY: check-reset-xsim check-scan check-scan-in-reach check-cell-mix record release signoff
+.PHONY: check-reset-xsim check-crossing-held check-scan check-scan-in-reach check-cell-mix record release signoff
 
 check-reset-xsim:
 	@$(call run_check,reset_xsim,scripts/check_reset_xsim.sh)
+
+# Premises of the held-field bound of the core and ring crossings (sdc/mta_top.sdc)
+check-crossing-held:
+	@$(call run_check,crossing_held,scripts/check_crossing_held.sh)
 
 # At the top, the tiles' netlist comes from their PART_STAGE database.
 PART_STAGE ?= 6_final

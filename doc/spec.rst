@@ -1125,6 +1125,30 @@ Each exception has a written reason in the constraints. Those planned are:
   937 ps without clock latency, and have no hold check. Each such path is a
   request or acknowledge into a two-flop synchronizer, or data held still until
   the synchronized request is seen at least two edges later.
+- The held fields of the crossings have a bound of 1.5 core periods
+  (1,405.5 ps) without clock latency, in place of one period. The ring
+  endpoint loads ``access_write``, ``access_index``, ``access_wdata`` and
+  ``power_data`` only at the ``ring_clk`` edge that raises their request, and
+  the core registers read them at the ``clk`` edge after their two-flop
+  synchronizer shows it, two edges after its first stage took the request. So
+  a field launched with its request has two core periods, less the skew
+  between the synchronizer and the reading register and that register's setup
+  time, for which the bound leaves half a period (468 ps; the whole top tree
+  spread its registers over 214.4 ps in top run 34). The answer
+  (``access_rdata``, ``access_error``) is loaded only at the ``clk`` edge that
+  raises ``access_ack`` and read by the endpoint two ``ring_clk`` edges after
+  that. ``make check-crossing-held`` asserts these premises in every test of
+  the top's bench: Verilator ``--assert`` with checkers bound into both sides
+  (``tb/checks/mta_crossing_held.sv``), which require the fields unchanged at
+  the two ``clk`` edges before each read, changed only at a ``ring_clk`` edge
+  before which their request was low, the answer changed only as the
+  acknowledge rises, and the answer unchanged over the endpoint's read. The
+  check fails if any premise was never exercised, and was seen failing on a
+  core side with a one-stage synchronizer and on an endpoint that loads the
+  fields while a request is up (``tests/cases/crossing_held_*.patch``). With
+  the one-period bound alone, the endpoint had to stay beside the core
+  registers in the north strip, and every ring net crossed the tile array
+  unbuffered (see Floorplan).
 - ``rst_n`` and ``ring_rst_n`` are bounded the same way into their reset
   synchronizers, whose release is timed on their clock.
 

@@ -34,6 +34,7 @@ step tile_function signoff run signoff/mta_tile.toml --only lock,design,bench,co
 step top_function signoff run signoff/mta_top.toml --only lock,design,bench,coverage,mutants -j 8 --out "$out/top_function"
 step bench_mults2 make bench-mults2
 step reset_xsim make check-reset-xsim
+step crossing_held make check-crossing-held
 
 # Tile through global placement, then its early sign-off and floorplan targets
 step tile_place make tile-place

@@ -12,7 +12,7 @@ mkdir -p "$out"
 rm -f "$out"/*.rc
 steps="tile_build tile_signoff tile_scan tile_scan_in_reach tile_cell_mix tile_floorplan top_build
 top_signoff top_scan top_scan_in_reach top_cell_mix top_floorplan top_channels top_array_branch flat_timing_slow
-flat_timing_fast clock_tree reset_xsim"
+flat_timing_fast clock_tree reset_xsim crossing_held"
 
 step() {
     local name=$1
@@ -65,6 +65,7 @@ step flat_timing_slow make check-flat-timing CORNER=slow
 step flat_timing_fast make check-flat-timing CORNER=fast
 step clock_tree make check-clock-tree
 step reset_xsim make check-reset-xsim
+step crossing_held make check-crossing-held
 wait "$top_signoff"
 cat "$out/top_signoff.summary"
 

@@ -102,3 +102,13 @@ set_max_delay $clock_period -from [get_clocks clk] -to [get_clocks ring_clk] -ig
 set_max_delay $clock_period -from [get_clocks ring_clk] -to [get_clocks clk] -ignore_clock_latency
 set_false_path -hold -from [get_clocks clk] -to [get_clocks ring_clk]
 set_false_path -hold -from [get_clocks ring_clk] -to [get_clocks clk]
+
+
+# Held fields of the crossings: their own file, which the flow reads again after the scan swap.
+# The flow reads a copy of this file in its results folder, and names the project's root;
+# sign-off and the own checks run from that root.
+if {[info exists ::env(PROJECT_ROOT)]} {
+  source $::env(PROJECT_ROOT)/sdc/mta_top_held.sdc
+} else {
+  source sdc/mta_top_held.sdc
+}

@@ -41,7 +41,7 @@ export SYNTH_CANONICALIZE_TCL = $(PROJECT_ROOT)/flow/top/synth_blackbox.tcl
 # Floorplan
 export PRE_FLOORPLAN_TCL = $(PROJECT_ROOT)/flow/top/outline.tcl
 export FOOTPRINT_TCL = $(PROJECT_ROOT)/flow/top/floorplan.tcl
-export POST_FLOORPLAN_TCL = $(PROJECT_ROOT)/flow/common/scan_swap.tcl
+export POST_FLOORPLAN_TCL = $(PROJECT_ROOT)/flow/top/floorplan_post.tcl
 export TOP_UTILIZATION = 52
 export TOP_GROWTH = 1.15
 export TOP_KEEPOUT = 0.15
