@@ -611,6 +611,18 @@ A sketch, not to scale (x and y in um)::
                (the lower result SRAM stands on the south edge, beside the south strip)
           x=0        x=46                                     x=250
 
+The flow pre-places the decode registers in the north-west corner and the ring
+endpoint's registers in the south strip (``flow/top/ring_registers.tcl``), on
+every other site and row from the array's west edge eastward. Left free, the
+placer pulled 95 of the endpoint's 103 registers into the north strip beside
+the core registers, which the crossings' one-period bound then held close, and
+every ring net crossed the array unbuffered on M3 in the channel between the
+tile columns (runs/top_ring_crossing.rst). From the west edge, the ring nets
+run west along the south strip and the crossing's held fields north along the
+west strip, where repair can buffer both; the held fields have 1.5 periods
+(see Exceptions). A placement region for the endpoint made the global
+placer diverge, as it had for the decode registers.
+
 SRAM placement
 ~~~~~~~~~~~~~~
 

@@ -76,6 +76,19 @@ if {![info exists scan_enable_held]} {
   set_max_delay [expr {10 * $clock_period}] -to [get_pins u_tile_r*_c*/scan_in*]
 }
 
+# The SRAMs' pins get 25 ps more setup and hold uncertainty in the flow once the tree is
+# built, where hold repair starts. Sign-off's modes do not take this. The flow repaired both
+# to its margins, yet on routed, extracted parasitics sign-off found hold -11.6 and -12.7 ps
+# at FF on about 100 of the op queue's write-data pins and setup -12.9 and -21.4 ps at SS on
+# queue write pointers into the SRAMs' write data (top runs 33 and 34): the SRAMs' clock pins
+# come out later against the queue registers than the flow estimates, and the SRAMs' view
+# is typical only. Set on the SRAMs' clock pins, it replaces the clock's own uncertainty for
+# the paths that those pins capture.
+if {![info exists scan_enable_held] && [info exists ::clock_tree_built]} {
+  set_clock_uncertainty -setup [expr {28 + 25}] [get_pins *u_ram/clk]
+  set_clock_uncertainty -hold [expr {8 + 25}] [get_pins *u_ram/clk]
+}
+
 set_input_delay {*}$ring_reference -max 5000 [get_ports {scan_in[10]}]
 set_input_delay {*}$ring_reference -min 0 [get_ports {scan_in[10]}]
 set_output_delay {*}$ring_reference -max 5000 [get_ports {scan_out[10]}]

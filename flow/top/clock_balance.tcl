@@ -411,6 +411,16 @@ set ::clock_tree_built 1
 read_sdc $::env(PROJECT_SDC_FILE)
 estimate_parasitics -placement
 
+# Port registers clocked early
+# Sign-off holds every register on a port path within 5% of the period (46.85 ps) of their
+# mean clock arrival. The release build (top run 34) had control_rst_n's register, which
+# gates the ports during a core reset, at 401.6 ps against a mean of 480.9 ps at SS, routed:
+# it stands beside the reset synchronizer near the tree's root. Such a register gets delay
+# buffers on its own clock pin here, while the tree is still on placement parasitics, to
+# within 30 ps of the mean, so that routing has room left.
+source $::env(PROJECT_ROOT)/flow/top/eco_clock.tcl
+::eco_port_register_skew clk 30 BUFx2_ASAP7_75t_L 4 clkportskew
+
 # The skew left inside the large branches costs several thousand hold buffers, over the
 # resizer's default cap of 20% of the instances.
 source $::env(PROJECT_ROOT)/flow/common/repair_cells.tcl
@@ -419,7 +429,11 @@ source $::env(PROJECT_ROOT)/flow/common/repair_cells.tcl
 # the strips (run 29: 1.4 ns of slew at u_op_queue.u_buffer_gate.u_icg_20/SE), and the new
 # scan order lengthens some shift nets. Placement's repair ran before both.
 repair_design -verbose
-repair_timing_helper -max_buffer_percent 45
+# Setup only: hold is repaired at global route, on its parasitics. Here the hold pass either
+# gave up and rolled back (run 32's tree: 1 buffer kept, setup -0.8 ps after it) or went
+# through on placement parasitics (ring trial: 1,959 hold buffers, setup -197 ps after it and
+# -470 ps at global route), depending on one endpoint.
+repair_timing_helper -setup -max_buffer_percent 45
 
 detailed_placement
 check_placement -verbose

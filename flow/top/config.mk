@@ -46,6 +46,9 @@ export TOP_UTILIZATION = 52
 export TOP_GROWTH = 1.15
 export TOP_KEEPOUT = 0.15
 export TOP_SOUTH_STRIP = 30
+# Ring endpoint registers pre-placed in the south strip from the array's west edge
+# (flow/top/ring_registers.tcl): west, or pins (under the ring pins), or 0 to leave them free
+export TOP_RING_REGISTERS ?= west
 export TOP_CHANNEL = 4
 export TOP_SRAM_CHANNEL = 14
 # Result SRAM pair from the array's south edge (array) or from the core's (south)

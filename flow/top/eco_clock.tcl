@@ -85,8 +85,9 @@ proc ::eco_clock_sink_slew {limit_ps radius_um cell} {
 # At every corner the registers on port paths stand within 5% of the period of their mean
 # clock arrival. Run 20 had two over at SS, the worst control_rst_n, 97 ps ahead of the mean.
 # A register more than LIMIT ps ahead gets buffers on its own clock pin, one at a time, until
-# it is within LIMIT. A late register is left: nothing takes delay out of a tree here.
-proc ::eco_port_register_skew {clock limit_ps cell max_buffers} {
+# it is within LIMIT. A late register is left: nothing takes delay out of a tree here. The
+# tree stage (flow/top/clock_balance.tcl) calls it too, with its own PREFIX for the names.
+proc ::eco_port_register_skew {clock limit_ps cell max_buffers {prefix eco_portskew}} {
   # Registers that a port reaches through logic, or that reach a port
   set registers {}
   foreach pin [::eco_register_clock_pins] {
@@ -167,7 +168,7 @@ proc ::eco_port_register_skew {clock limit_ps cell max_buffers} {
       set net [get_full_name [get_nets -of_objects $pin]]
       insert_buffer -buffer_cell $cell -net $net -load_pins [list [get_full_name $pin]] \
         -location [lmap v [::eco_pin_xy $pin] {expr {double($v) / [[ord::get_db_block] getDbUnitsPerMicron]}}] \
-        -buffer_name eco_portskew_$index -net_name eco_portskew_net_$index
+        -buffer_name ${prefix}_$index -net_name ${prefix}_net_$index
       incr index
       incr count
       incr added
