@@ -262,6 +262,24 @@ for {set round 1} {$round <= $::env(ECO_ROUNDS)} {incr round} {
     utl::error FLW 980 "ECO: $unguided changed nets have no route guides"
   }
 
+  # Nets with a non-default rule (the array clock branch) are routed again from their guides.
+  # The detailed router reads their routed wires back at default width, so it kept only the
+  # default spacing from them: on run 33's ECO, five new M6 wires stood 0.032 um from
+  # clkarray_r0_out's 0.16 um wire, against the 0.072 um that the layer's spacing table and
+  # the rule give it (sign-off's routing check; the router's own check_drc on the result saw
+  # none). Routed by the router itself, as in the route stage, their width is known again.
+  set ndr_nets 0
+  foreach net [[ord::get_db_block] getNets] {
+    if {[$net getNonDefaultRule] ne "NULL" && [$net getWire] ne "NULL"} {
+      if {![llength [$net getGuides]]} {
+        utl::error FLW 991 "ECO: [$net getName] has a non-default rule and no route guides"
+      }
+      odb::dbWire_destroy [$net getWire]
+      incr ndr_nets
+    }
+  }
+  utl::info FLW 992 "ECO round $round: $ndr_nets nets with a non-default rule lose their wires"
+
   set route_args ""
   append_env_var route_args dbProcessNode -db_process_node 1
   append_env_var route_args OR_SEED -or_seed 1
