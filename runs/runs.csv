@@ -67,3 +67,5 @@ top_r34,top,signoff,-0.0214,,-0.0127,612,0,4194.6,release 1.0 build of e7fca3e a
 top_r33e,top,signoff,0.0010,,0.0065,,0,4240.2,ECO trial 2 on run 33's route (one round, clock steps off; runs/top_eco_r33.rst): sign-off setup and hold pass at every mode and corner; 158 slew and 7 capacitance pins; 5 M6 spacing markers at the array clock row; hold buffers 6.82%; DRC pass; not adopted
 top_r35,top,grt,,,,66,,,ring endpoint registers pre-placed from the array's west edge (runs/top_ring_crossing.rst): crossing nets 89 -> 24 and overflow 612 -> 66, but setup -328.7 ps before repair on the ring-to-core crossing into the event counters; not adopted
 top_r36,top,grt,,,,602,,,resistance-aware layer assignment from run 33's tree (runs/top_ring_crossing.rst): M7 demand 8.61% -> 9.84%, M3 overflow 390 -> 391, slew misses found 136 -> 138; stopped, not adopted
+top_r33e3,top,signoff,0.0013,,0.0068,,0,,ECO trial 3 on run 33's route (array branch's NDR nets routed again; runs/top_eco_r33.rst): sign-off routing passes (trial 2: 5 M6 markers); setup and hold pass in every mode and corner; 158 slew and 7 capacitance pins; --only routing slack electrical; not adopted
+top_r37,top,signoff,-0.0011,,-0.0243,72,0,4060.9,ring endpoint in the south strip with the held-field bound (commit 74baff2; runs/top_r37.rst): SIGNOFF FAIL (25 passed; record; open slack clocks electrical); slew pins 232 -> 82; clock slew 346 -> 146.7 ps; setup -1.1 ps; hold -24.3 ps SS at the issue ports; port skew 138.5 ps (scan entry registers); skew 257.0 insertion 619.6 ps; hold buffers 3.74%

@@ -79,3 +79,40 @@ What it shows
 It therefore stays off by default (``TOP_ECO = 0``) until the routing markers and the new
 capacitance misses are fixed at their cause. Not looked into: why the router reported no
 violation where sign-off finds five.
+
+Trial 3: the array branch's wires routed again (commit 8a39272)
+---------------------------------------------------------------
+
+Why the router reported nothing, as far as was read (the router's code was not traced): it
+counts the array branch's routed wires, read back from the database, at default width. The GDS of trial 2 has ``clkarray_r0_out`` on M6 as a 0.160 um wire
+from x = 155.068 to 156.860 um at y = 259.200 to 259.360 um, and ``net10882``'s new M6 wire
+at y = 259.136 to 259.168 um beside it, 0.032 um away. The layer's spacing table asks 0.072
+um beside any wire wider than 0.032 um, and the rule ``clock_array`` asks the same. The
+detailed router's own ``check_drc`` over that window of trial 2's result lists no spacing
+marker there, which fits a wide wire seen as a default one. In the route stage it drew those
+wires itself and kept others away.
+
+``eco.tcl`` now takes the wires off every net with a non-default rule (the eight array branch
+nets) after the incremental global route, so that the detailed router routes them again from
+their guides (the route stage's, held on M6 and M7) with the rule's width known. Same run as
+trial 2 otherwise (one round, clock steps off, six threads, from run 33's ``5_2_route.odb``);
+sign-off ran with ``--only routing,slack,electrical``:
+
+=========================================== =================== ===================
+Figure                                      Trial 2             Trial 3
+=========================================== =================== ===================
+Nets given new wires                        1,188               1,188 and the 8
+                                                                branch nets
+Detailed route                              91 min, 0           65 min, 0
+                                            violations          violations
+Sign-off routing                            fail, 5 M6 spacing  pass
+                                            markers
+Setup / hold at their worst (sign-off)      +1.0 / +6.5 ps      +1.3 / +6.8 ps
+Slew / capacitance pins at SS               158 / 7             158 / 7
+=========================================== =================== ===================
+
+The slack group fails only on its stale pending row (nothing fails under it). The routing
+markers are gone; the slew and capacitance misses stay, as in trial 2: the ring nets that
+cross the array on run 33 and seven long new nets that the ECO's repair made. So the ECO
+stays off by default until the capacitance misses are fixed; its use on top run 37's route is
+recorded in runs/top_r37.rst.

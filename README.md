@@ -18,8 +18,8 @@ beside the locked limits ([runs/make_signoff_3.rst](runs/make_signoff_3.rst)):
 tile run 6 and top run 34. The tile signs off: SIGNOFF PASS, and `signoff run
 --release` passes. The top does not: its sign-off gives SIGNOFF FAIL, with
 DRC, LVS, routing, IR drop (2.15%), power, equivalence and the gate
-simulation passing, and four groups open, each a row of
-[signoff/pending](signoff/pending):
+simulation passing, and four groups open, each a row of the release's
+`signoff/pending` (at tag `v1.0`; on `main` the rows now describe top run 37):
 
 - slack: setup -21.4 ps at SS on 29 endpoints (the result queue's write
   pointer into an SRAM's write data) and hold -12.7 ps at FF on 101 endpoints
@@ -40,15 +40,27 @@ the block with its pins, outline, supply straps and clock entry points fixed;
 `make handoff` builds the views ([doc/integration.rst](doc/integration.rst),
 [doc/release_notes.rst](doc/release_notes.rst)).
 
-**Since release 1.0** (on `main` only; none of it has been built end to end):
-the flow's constraints give the tiles' `scan_in` pins the shift period for
-setup, since they bind in no sign-off mode, so that repair stops chasing the
-scan entry paths; the func constraints name only leaf pins in that false path,
-so the flat checks no longer warn; and the ECO legalizes once more with the
-array's reach when a repair buffer lands over a tile. The ECO, tried on run
-33's route, cleared sign-off's setup and hold but left 5 M6 spacing markers
-beside the array clock row ([runs/top_eco_r33.rst](runs/top_eco_r33.rst)), so
-it stays off.
+**Since release 1.0** (on `main` only). The flow places the ring endpoint's
+registers in the south strip, as the floorplan has them, and the crossing's
+held fields have 1.5 core periods, whose premises `make check-crossing-held`
+asserts in every bench test. Top run 37 (commit 74baff2, built from synthesis
+with tile run 6, not a clean `make signoff`,
+[runs/top_r37.rst](runs/top_r37.rst)) gives SIGNOFF FAIL with the same groups
+open as the release (slack, clocks, electrical; record fails, as it must in
+an unrecorded run), and its own figures: slew misses 82 pins (release 232),
+clock slew 146.7 ps at TT on 28 pins (346 ps, 121), setup -1.1 ps (-21.4),
+but hold -24.3 ps at SS at the issue ports (+11.9) and port skew 138.5 ps
+(79.4), both from the top's clock tree, whose own check reads 257.0 ps of
+skew and 619.6 ps of insertion. Its pending rows are in
+[signoff/pending](signoff/pending). The routed-database ECO now routes the
+array branch's wires again, which cleared its M6 spacing markers; on run 33's
+route it passes sign-off's routing, setup and hold
+([runs/top_eco_r33.rst](runs/top_eco_r33.rst)), but it stays off by default
+(`TOP_ECO=1` turns it on) while it adds capacitance misses. Also since the
+release: the flow's constraints give the tiles' `scan_in` pins the shift
+period for setup, the func constraints name only leaf pins in that false
+path, and the ECO legalizes once more with the array's reach when a repair
+buffer lands over a tile.
 
 The array's clock branch is an H of row drivers held on M6 and M7 by the flow's
 own route guides, and clock gates whose registers spread over more than 60 um
@@ -141,9 +153,10 @@ The test command, which CI runs, is
 
 It takes about 25 minutes on a 15-core machine and runs the reference model's
 tests, `signoff run --only lock,design,bench,coverage` at both levels with
-mutants at the top, the two-multiplier bench, the four-state reset simulation,
-the tile flow through global placement with its early sign-off and floorplan
-check, and the top's synthesis with its early sign-off. It ends with a line
+mutants at the top, the two-multiplier bench, the four-state reset
+simulation, the crossing assertions (`check-crossing-held`), the tile flow
+through global placement with its early sign-off and floorplan check, and the
+top's synthesis with its early sign-off. It ends with a line
 `ci: N passed, N failed`.
 
     make signoff
@@ -155,8 +168,9 @@ SLVT share (`check-cell-mix`), floorplan and twin pins (`tile-check-floorplan`,
 each corner (`check-flat-timing`), clock skew and insertion delay
 (`check-clock-tree`), the array clock branch's routed wires
 (`check-array-branch`), the proof behind the functional mode's false path to
-the tiles' scan inputs (`check-scan-in-reach`) and the reset simulation
-(`check-reset-xsim`). Each own
+the tiles' scan inputs (`check-scan-in-reach`), the reset simulation
+(`check-reset-xsim`) and the assertions behind the crossings' held-field
+bound (`check-crossing-held`). Each own
 check prints one verdict line and was seen failing on a bad input in
 tests/cases/. The tile's sign-off and checks run beside the top's build, and
 the top's sign-off beside the top's own checks, once the tile's sign-off has
