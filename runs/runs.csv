@@ -69,3 +69,4 @@ top_r35,top,grt,,,,66,,,ring endpoint registers pre-placed from the array's west
 top_r36,top,grt,,,,602,,,resistance-aware layer assignment from run 33's tree (runs/top_ring_crossing.rst): M7 demand 8.61% -> 9.84%, M3 overflow 390 -> 391, slew misses found 136 -> 138; stopped, not adopted
 top_r33e3,top,signoff,0.0013,,0.0068,,0,,ECO trial 3 on run 33's route (array branch's NDR nets routed again; runs/top_eco_r33.rst): sign-off routing passes (trial 2: 5 M6 markers); setup and hold pass in every mode and corner; 158 slew and 7 capacitance pins; --only routing slack electrical; not adopted
 top_r37,top,signoff,-0.0011,,-0.0243,72,0,4060.9,ring endpoint in the south strip with the held-field bound (commit 74baff2; runs/top_r37.rst): SIGNOFF FAIL (25 passed; record; open slack clocks electrical); slew pins 232 -> 82; clock slew 346 -> 146.7 ps; setup -1.1 ps; hold -24.3 ps SS at the issue ports; port skew 138.5 ps (scan entry registers); skew 257.0 insertion 619.6 ps; hold buffers 3.74%
+top_r37e,top,signoff,,,-0.0217,,1,,ECO trial 4 on run 37's route (commit 8a39272, one round, clock steps off; runs/top_r37.rst): setup passes; hold -21.7 ps SS at the issue ports (reference pin frozen at the tree stage); slew pins 82 -> 36; 1 M6 marker at a tile edge; --only routing slack electrical clocks; not adopted

@@ -126,3 +126,37 @@ What it shows
   same C-shaped tree over the three strips as before (runs/top_clock_window.rst); the tile
   rows drift too (row 0 35 to 39 ps after row 1). The tree is the next cause to fix, since
   the port hold, the port skew and both own clock checks hang on it.
+
+ECO trial 4 on run 37's route
+-----------------------------
+
+``flow/top/eco.tcl`` at commit 8a39272 (the array branch routed again) as the fill stage's
+hook on this run's ``5_2_route.odb``, one round with the clock steps off, six threads, in a
+worktree of its own; then fill, finish, GDS and ``signoff run --only
+routing,slack,electrical,clocks`` (not recorded). The ECO added 842 cells, moved 454 by
+legalizing, gave new wires to the changed nets and the 8 branch nets, and its detailed route
+took 76 min and ended with 1 violation: an M6 spacing marker between ``net10034`` and tile
+``u_tile_r3_c0``'s edge at (46.285, 55.696) um, which sign-off's routing check also finds.
+
+=============================== ================================== ==================================
+Sign-off item                   Run 37                             Run 37 with the ECO
+=============================== ================================== ==================================
+Setup (SS)                      -1.1 ps, 2 endpoints               passes
+Hold (SS; FF)                   -24.3 ps, 87; -20.9 ps, 286        -21.7 ps, 100; -17.4 ps, 152
+                                endpoints                          endpoints (issue ports)
+Slew pins (SS)                  82, worst 0.92 ns                  36, worst 0.97 ns
+Port skew, clock slew (TT)      138.5 ps; 146.7 ps                 140.2 ps; 140.6 ps
+Routing                         pass                               fail, 1 M6 spacing marker at a
+                                                                   tile's edge
+=============================== ================================== ==================================
+
+The ECO's own estimate after its route read hold +11.2 ps at SS and -2.8 ps at FF, where
+sign-off reads -21.7 and -17.4 ps on the issue ports. The cause, read from the constraints
+that each stage writes: the ports' budgets count from a reference pin that ``at_mean_arrival``
+picks as the register nearest the mean arrival when the constraints are read. The flow reads
+them last at the tree stage, on placement parasitics, and every later stage keeps that pin
+(``result_data[192]/CLK`` in ``5_1_grt.sdc`` and ``6_final.sdc``), while sign-off, reading
+them on the routed parasitics, picks ``u_op_queue.next_data[319]/CLK``. Global route's repair
+and the ECO therefore fix the issue ports against a reference that is no longer the mean.
+The next step is to read the constraints again at global route, once its parasitics are
+estimated and before repair, and in the ECO after its extraction; not made in this run.

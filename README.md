@@ -49,9 +49,10 @@ with tile run 6, not a clean `make signoff`,
 open as the release (slack, clocks, electrical; record fails, as it must in
 an unrecorded run), and its own figures: slew misses 82 pins (release 232),
 clock slew 146.7 ps at TT on 28 pins (346 ps, 121), setup -1.1 ps (-21.4),
-but hold -24.3 ps at SS at the issue ports (+11.9) and port skew 138.5 ps
-(79.4), both from the top's clock tree, whose own check reads 257.0 ps of
-skew and 619.6 ps of insertion. Its pending rows are in
+but hold -24.3 ps at SS at the issue ports (+11.9), which the flow repairs
+against a port reference pin picked at the tree stage and kept since, and port
+skew 138.5 ps (79.4) from the top's clock tree, whose own check reads 257.0 ps
+of skew and 619.6 ps of insertion. Its pending rows are in
 [signoff/pending](signoff/pending). The routed-database ECO now routes the
 array branch's wires again, which cleared its M6 spacing markers; on run 33's
 route it passes sign-off's routing, setup and hold
