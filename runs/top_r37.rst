@@ -116,16 +116,16 @@ What it shows
   on their way to the core registers in the north-west corner: global route took them up the
   channel between the tile columns rather than the west strip. Their repeaters stand at the
   two ends because no cell may stand over the tiles.
-- Hold at the issue ports and port skew got worse, and both come from the tree: the mean
-  clock arrival of the port registers fell from 480.9 to 444.3 ps while the issue registers
-  stayed near 463 ps, so the issue ports' minimum delay of 0 from that mean leaves them 20 to
-  25 ps short once routed (global route's repair had them at +10 ps on its own estimate). The
-  scan entry registers sit alone at the south strip's east end, under the scan pins, on a
+- Hold at the issue ports and port skew got worse. The mean clock arrival of the port
+  registers fell from 480.9 to 444.3 ps while the issue registers stayed near 463 ps, so the
+  issue ports' minimum delay of 0 from that mean leaves them 20 to 25 ps short once routed;
+  global route's repair had them at +10 ps because it counted from a stale reference pin
+  (see the ECO trial below). The scan entry registers sit alone at the south strip's east end, under the scan pins, on a
   leaf fed by a 170 um tree wire, and come 138.5 ps after the mean.
 - The top's tree spreads its own registers from 362.7 to 619.6 ps (257.0 ps), with the
   same C-shaped tree over the three strips as before (runs/top_clock_window.rst); the tile
-  rows drift too (row 0 35 to 39 ps after row 1). The tree is the next cause to fix, since
-  the port hold, the port skew and both own clock checks hang on it.
+  rows drift too (row 0 23 to 39 ps after row 1). The tree is the next cause to fix for the
+  port skew and both own clock checks.
 
 ECO trial 4 on run 37's route
 -----------------------------
