@@ -57,7 +57,9 @@ of skew and 619.6 ps of insertion. Its pending rows are in
 array branch's wires again, which cleared its M6 spacing markers; on run 33's
 route it passes sign-off's routing, setup and hold
 ([runs/top_eco_r33.rst](runs/top_eco_r33.rst)), but it stays off by default
-(`TOP_ECO=1` turns it on) while it adds capacitance misses. Also since the
+(`TOP_ECO=1` turns it on) while it leaves misses of its own: 7 capacitance
+pins on run 33's route, and on run 37's one M6 marker at a tile's edge with
+the issue ports' hold still at -21.7 ps. Also since the
 release: the flow's constraints give the tiles' `scan_in` pins the shift
 period for setup, the func constraints name only leaf pins in that false
 path, and the ECO legalizes once more with the array's reach when a repair
