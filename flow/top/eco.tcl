@@ -14,7 +14,7 @@
 # The route stage clears the flow's slack margins from the environment, so config.mk hands
 # them over under names of their own.
 foreach name {ECO_SETUP_SLACK_MARGIN ECO_HOLD_SLACK_MARGIN ECO_PORT_SKEW_PS ECO_CLOCK_SLEW_PS \
-  ECO_ROUNDS ECO_NEIGHBOUR_UM ECO_BRANCH_TOLERANCE_PS ECO_EARLY_PS TILE_SLOW_LIB RCX_RULES CORNERS FASTROUTE_TCL} {
+  ECO_ROUNDS ECO_NEIGHBOUR_UM ECO_BRANCH_TOLERANCE_PS ECO_EARLY_PS TILE_SLOW_LIB RCX_RULES CORNERS FASTROUTE_TCL PROJECT_SDC_FILE} {
   if {![env_var_exists_and_non_empty $name]} {
     utl::error FLW 970 "ECO: $name is not set"
   }
@@ -51,6 +51,16 @@ proc ::eco_extract {tag} {
     read_spef -corner $corner $spef
   }
   file delete $db
+  # Port budgets counted again on the extracted wires, as at global route
+  # (global_route_pre.tcl): the route stage's constraints keep the reference pin that global
+  # route picked, and sign-off picks it again on its own extraction.
+  set ::clock_tree_built 1
+  array unset ::clock_arrival::chosen
+  read_sdc $::env(PROJECT_SDC_FILE)
+  foreach key [lsort [array names ::clock_arrival::chosen]] {
+    lassign [split $key ,] clock pin
+    utl::info FLW 993 "ECO: port budgets of $clock counted from $pin on the extracted wires."
+  }
 }
 
 proc ::eco_report {label} {

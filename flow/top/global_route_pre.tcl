@@ -88,3 +88,27 @@ if {$::env(TOP_ARRAY_DRIVERS) eq "rows"} {
       -layer M6 -adjustment 0.9
   }
 }
+
+# Port budgets counted again on global route's parasitics
+# The ports' budgets count from the register clock pin nearest the mean clock arrival
+# (at_mean_arrival in the project constraints). The tree stage picks that pin on placement
+# parasitics, and every later stage kept it in the constraints it writes: in top run 37 the
+# flow counted from result_data[192]'s clock pin, while sign-off, on the routed wires, picked
+# u_op_queue.next_data[319]'s, and found hold at the issue ports -24.3 ps at SS that the flow
+# had repaired to +10 ps. The constraints are therefore read again just ahead of timing
+# repair, once the global routes are estimated, so that repair works to the pin and mean that
+# these parasitics give. Reading them again replaces each port's delay and its reference pin
+# (one input delay per port and edge stays, as a trial on run 37's tree stage showed).
+if {[info commands stock_repair_timing_helper] eq ""} {
+  rename repair_timing_helper stock_repair_timing_helper
+  proc repair_timing_helper {args} {
+    set ::clock_tree_built 1
+    array unset ::clock_arrival::chosen
+    read_sdc $::env(PROJECT_SDC_FILE)
+    foreach key [lsort [array names ::clock_arrival::chosen]] {
+      lassign [split $key ,] clock pin
+      utl::info FLW 953 "Port budgets of $clock counted from $pin on global route's parasitics."
+    }
+    stock_repair_timing_helper {*}$args
+  }
+}
