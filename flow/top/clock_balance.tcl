@@ -13,6 +13,17 @@ proc center {box} {
   return [list [expr {([$box xMin] + [$box xMax]) / 2}] [expr {([$box yMin] + [$box yMax]) / 2}]]
 }
 
+# Register clock pins at the end of long leaf wires
+# Sign-off's clock slew limit is 60 ps at TT. Top run 37 had 28 register clock pins over it,
+# up to 146.7 ps at u_op_queue.next_data[9], all on leaf nets of the op queue's gate copies
+# (and one feeder register on a trunk net of the ungated tree) whose wires reach tens of um
+# to a few far registers. The tree stage's estimate at SS put every one of those nets over
+# 50 ps and no other, so the far registers get a buffer among them here, before the branches
+# are balanced, as the ECO does on extracted wires (eco_clock.tcl).
+source $::env(PROJECT_ROOT)/flow/top/eco_clock.tcl
+estimate_parasitics -placement
+::eco_clock_sink_slew 50 20 BUFx8_ASAP7_75t_L clkslew
+
 # Gated branches
 # The tree builder balances the branches below the top's 43 clock gates, and its own tree of
 # the ungated registers (net clk_regs), only coarsely: their registers' mean arrivals spread
@@ -402,6 +413,11 @@ if {$::env(TOP_ARRAY_DRIVERS) eq "rows"} {
   set_dont_touch [get_nets [[[$gate findITerm GCLK] getNet] getName]]
 }
 
+# Late leaves of the ungated tree fed from the root tree (clock_retap.tcl): within 80 um,
+# those more than 30 ps after the registers' mean, with up to three delay buffers each.
+source $::env(PROJECT_ROOT)/flow/top/clock_retap.tcl
+::clock_retap_late_leaves 30 80 BUFx4_ASAP7_75t_L 3
+
 # Scan chains by clock-tree leaf
 source $::env(PROJECT_ROOT)/flow/top/scan_reorder.tcl
 
@@ -418,7 +434,6 @@ estimate_parasitics -placement
 # it stands beside the reset synchronizer near the tree's root. Such a register gets delay
 # buffers on its own clock pin here, while the tree is still on placement parasitics, to
 # within 30 ps of the mean, so that routing has room left.
-source $::env(PROJECT_ROOT)/flow/top/eco_clock.tcl
 ::eco_port_register_skew clk 30 BUFx2_ASAP7_75t_L 4 clkportskew
 
 # The skew left inside the large branches costs several thousand hold buffers, over the

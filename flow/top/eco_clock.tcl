@@ -24,8 +24,9 @@ proc ::eco_pin_xy {pin} {
 # not the driver, sets the slew: clkbuf_3_4_0_ring_clk gave 39 ps at its output and 290 ps
 # at u_ring_endpoint.access_wdata[3]). The registers past the limit on such a net take a new
 # buffer among them, one for each group within RADIUS um, which moves the long wire ahead of
-# a buffer input, where the limit does not apply.
-proc ::eco_clock_sink_slew {limit_ps radius_um cell} {
+# a buffer input, where the limit does not apply. The tree stage (flow/top/clock_balance.tcl)
+# calls it too, with its own PREFIX for the names.
+proc ::eco_clock_sink_slew {limit_ps radius_um cell {prefix eco_clkslew}} {
   set radius [expr {int($radius_um * [[ord::get_db_block] getDbUnitsPerMicron])}]
   set bad {}
   foreach pin [::eco_register_clock_pins] {
@@ -71,13 +72,13 @@ proc ::eco_clock_sink_slew {limit_ps radius_um cell} {
       set dbu [[ord::get_db_block] getDbUnitsPerMicron]
       set location [list [expr {double($cx) / $n / $dbu}] [expr {double($cy) / $n / $dbu}]]
       insert_buffer -buffer_cell $cell -net $net -load_pins $loads -location $location \
-        -buffer_name eco_clkslew_$index -net_name eco_clkslew_net_$index
+        -buffer_name ${prefix}_$index -net_name ${prefix}_net_$index
       incr index
       incr inserted
       incr moved $n
     }
   }
-  utl::info FLW 981 "ECO: $inserted clock buffers put among $moved register clock pins over $limit_ps ps on [dict size $bad] tree nets"
+  utl::info FLW 981 "$inserted clock buffers put among $moved register clock pins over $limit_ps ps on [dict size $bad] tree nets"
   return $inserted
 }
 

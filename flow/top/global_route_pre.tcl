@@ -89,6 +89,40 @@ if {$::env(TOP_ARRAY_DRIVERS) eq "rows"} {
   }
 }
 
+# Vertical channel between the tile columns on M7 only
+# The channel between the two tile columns is 4.1 um wide and holds no cells. The global
+# router took the ring crossing's held fields (ring endpoint in the south strip, core
+# registers in the north strip) up it on M3, 230 um with no room for a repeater: in top run
+# 37 the repeaters stood at both ends of the channel, and sign-off found 0.88 to 0.92 ns of
+# slew at SS at the far ones (limit 320 ps; M3 has about three times M7's resistance per um).
+# The tiles block M1 to M6, so over a tile row the channel's vertical layers M3 and M5 get
+# no capacity, and vertical wires there take M7, or the west strip, where repair can buffer
+# them. The tiles' pins in the channel are on M4 and cross it horizontally.
+set block [ord::get_db_block]
+set dbu [$block getDbUnitsPerMicron]
+set tiles {}
+foreach inst [$block getInsts] {
+  if {[regexp {^u_tile_r(\d+)_c(\d+)$} [$inst getName]]} {
+    lappend tiles [$inst getBBox]
+  }
+}
+set channels 0
+foreach west $tiles {
+  foreach east $tiles {
+    set gap [expr {[$east xMin] - [$west xMax]}]
+    if {$gap > 0 && $gap < 10 * $dbu && [$east yMin] == [$west yMin]} {
+      foreach layer {M3 M5} {
+        set_global_routing_region_adjustment \
+          [list [expr {[$west xMax] / double($dbu)}] [expr {[$west yMin] / double($dbu)}] \
+            [expr {[$east xMin] / double($dbu)}] [expr {[$west yMax] / double($dbu)}]] \
+          -layer $layer -adjustment 1.0
+      }
+      incr channels
+    }
+  }
+}
+utl::info FLW 932 "Vertical channel: M3 and M5 closed beside $channels tile pairs."
+
 # Port budgets counted again on global route's parasitics
 # The ports' budgets count from the register clock pin nearest the mean clock arrival
 # (at_mean_arrival in the project constraints). The tree stage picks that pin on placement
