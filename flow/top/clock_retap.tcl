@@ -11,12 +11,14 @@
 # (582, 524 to 553 and 460 to 492 ps against a mean of 439.3 ps), so the fix is made here.
 #
 # Each ungated leaf buffer whose registers' mean arrival lies more than LIMIT ps after the mean
-# of all the top's register clock pins is fed instead from a net of the root tree within
+# of all the top's register clock pins of clk is fed instead from a net of the root tree within
 # MAX_UM um: the buffers between clk and the clock gates, from which the SRAMs are fed too.
 # The candidates are ranked by the arrival they should give (the tap's arrival, the leaf's own
 # delay and about half a ps per um of new wire, corrected by the mean error of the tries so
 # far) and tried in that order, up to TRIES of them; each try is measured on placement
-# parasitics, and the one nearest the mean is kept if it is nearer than the leaf was. A net
+# parasitics. An early tap counts by what the delay cells (about 22 ps each) would leave of its
+# lead, and the best one gets them, one at a time, until it is within half the limit; the leaf
+# keeps it only if that brings it at least half the limit nearer the mean. A net
 # that a register hangs on is no tap, so that leaves do not hang behind one another. Buffers that are
 # left without a load are removed.
 
@@ -229,10 +231,12 @@ proc ::clock_retap_late_leaves {limit_ps max_um delay_cell max_delays {tries 3}}
       lappend errors [expr {$now - $predicted}]
       utl::info FLW 967 [format "clock retap: %s from %s (%.0f um): %.1f ps, predicted %.1f + %.1f, was %.1f, mean %.1f" \
         $name $tap_name $distance $now $predicted $bias $leaf_mean $mean]
-      if {abs($now - $mean) < [lindex $best 0]} {
-        set best [list [expr {abs($now - $mean)}] $net $now $distance $tap_name]
+      # An early tap counts by what the delay cells leave of its lead.
+      set score [expr {$now < $mean ? max(0.0, $mean - $now - $max_delays * 22.0) : $now - $mean}]
+      if {$score < [lindex $best 0]} {
+        set best [list $score $net $now $distance $tap_name]
       }
-      if {abs($now - $mean) < $limit_ps / 3.0} {
+      if {$score < $limit_ps / 3.0} {
         break
       }
     }
