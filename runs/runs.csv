@@ -20,15 +20,15 @@ top_r3,top,place,-0.732,-506.520,-0.003,,,,tile flow views; same split of decode
 top_r4,top,place,,,,,,,decode region in the global placer diverged (GPL-0307): it counted 5584 um2 of fixed area in a 2389 um2 corner
 top_r5,top,place,-0.191,-25.616,0.020,,,,decode registers pre-placed in the north-west corner; 378 failing endpoints; floorplan checks pass; utilization 50.5%
 top_r6,top,place,-0.121,-4.856,0.020,,,2695,adders without the stock map: 20413 cells and no ripple half adders; 315 failing endpoints left
-top_r7,top,place,-0.121,-0.950,0.018,,,3350,spec pin order; tile 108 x 54; 63 failing endpoints, worst two scan ports in func; floorplan checks and early sign-off pass
-top_r8,top,place,-0.134,-0.571,0.018,,,3620,current RTL with registered dispatch; 25 failing endpoints; functional paths within -38 ps, scan ports in func -134 ps
+top_r7,top,place,-0.121,-0.950,0.018,,,3350,"spec pin order; tile 108 x 54; 63 failing endpoints, worst two scan ports in func; floorplan checks and early sign-off pass"
+top_r8,top,place,-0.134,-0.571,0.018,,,3620,"current RTL with registered dispatch; 25 failing endpoints; functional paths within -38 ps, scan ports in func -134 ps"
 top_r9,top,place,-0.139,-0.185,0.018,,,,scan entry registers placed midway to tile row 0; only those two endpoints fail
 top_r9,top,cts,,,,,,,first top tree: register mean 556 ps at SS; repair stalled on scan_en into ring_clk flops; stopped
 top_r10,top,cts,-0.024,,-0.204,,,,hold repair stopped at 6135 buffers (RSZ-0060); gated branches 513-652 ps apart; skew 262 ps
 top_r11,top,place,0.004,0.000,0.018,,,,entry registers at their pins and chains by clock gate; every endpoint met at SS
 top_r11,top,cts,-0.027,-0.057,0.007,,,,gated branches balanced to 592-627 ps; tile registers 607 ps against the top's 610 ps mean; 6544 hold buffers
-top_r11,top,grt,,,,656,,,12 rounds; overflow at SRAM pin edges (M7 387 M3 111); stopped in the incremental round (GRT-0116), rerun
-top_r11,top,grt,,,,656,,,clock nets at default width; 414 congested boxes at the SRAM pin edges, 253 beside the result SRAMs
+top_r11,top,grt,,,,656,,,"12 rounds; overflow at SRAM pin edges (M7 387 M3 111); stopped in the incremental round (GRT-0116), rerun"
+top_r11,top,grt,,,,656,,,"clock nets at default width; 414 congested boxes at the SRAM pin edges, 253 beside the result SRAMs"
 top_r11,top,route,,,,,,,detailed route stopped on DRT-0255 at op SRAM pin edges facing each other across 10 um channels
 top_r12,top,place,0.0235,0.000,0.0175,,,,north SRAMs back to back with 28 and 14 um pin channels; not routed yet
 top_r13,top,place,0.0221,,,,,,run 12 floorplan rebuilt from an empty build folder; same 22053 cells
@@ -54,19 +54,21 @@ top_r25,top,eco,,,,,,,incremental ECO route with extraction in the stage's sessi
 top_r26,top,eco,-1.1483,-4.539,-0.0871,,1,,incremental ECO route; extraction in a second session; stage's own extraction; 1 router violation left; skew 286 ps; tiles 148 ps apart; hold buffers 16.66%
 top_r27,top,grt,,,,,,,rows array branch without clock gate copies; stopped in global route
 top_r28,top,final,-0.123,-7.772,-0.0581,113,0,4053.3,rows array branch held on M6/M7 and 87 clock gate copies on run 20's placement; flat SS setup and FF hold; skew 233 ps insertion 620 ps neighbouring tiles 47 ps; hold buffers 4.53%; sign-off not run
-top_r29,top,signoff,-0.158,-5.15,-0.035,574,1,4057.2,full build at b477005: new grid (IR VDD 2.25% VSS 2.86%, with tiles counted) rows branch gate copies scan by leaf; SIGNOFF FAIL on IR (VSS) and record; 1 router marker; 485 slew pins; skew 235 ps insertion 620 ps; hold buffers 4.88%; recorded
+top_r29,top,signoff,-0.158,-5.15,-0.035,574,1,4057.2,"full build at b477005: new grid (IR VDD 2.25% VSS 2.86%, with tiles counted) rows branch gate copies scan by leaf; SIGNOFF FAIL on IR (VSS) and record; 1 router marker; 485 slew pins; skew 235 ps insertion 620 ps; hold buffers 4.88%; recorded"
 top_r29e,top,eco,,,,,,,ECO in two rounds on run 29: before repair -157.8/-35.0 ps as sign-off; estimate after repair +15.6/+10.0 ps; route stopped at 11721 violations after the first pass for time
 top_r30,top,grt,,,,,,,repair at global route on run 29's tree: stopped on DPL-0036 (a repair buffer over a tile); legalizing then got a wider reach; relaunched and stopped for time
 tile_r4,tile,signoff,,,,,,,tile run 4's database signed off again with its timing views rewritten without set_driving_cell: SIGNOFF PASS (28 passed)
 top_r31,top,route,,,,,,,tree onward from run 29's placement with the M6 bands kept for the rows and the extracted clock wire in the estimates; tiles balanced to the top at 480 ps with two buffers ahead of the array gate; tree-stage hold repair 331 buffers (run 29: 2715); detailed route stopped at 3330 violations in its second pass for time
 top_r32,top,route,,,,612,,,release build of 7a70d3d (make signoff on a clean clone): detailed route killed for memory in its 3rd pass (11723 then 1177 violations) beside a second route and a sign-off; no routed top
 tile_r5,tile,signoff,0.0168,,0.0007,0,0,,release build of 7a70d3d: tile run 4 rebuilt with the same figures; SIGNOFF PASS (27 passed); release bars pass in a checkout with no lock beside it
-top_r33,top,signoff,-0.1588,,-0.0116,612,0,4191.4,7a70d3d with repair on global-route parasitics, from run 32 tree: route clean in 14 passes; flat SS setup -12.9 hold -2.2 ps; FF hold -11.6 ps; IR 2.15% pass; 143 slew pins; skew 212 ps insertion 637 ps; hold buffers 5.91%; sign-off not recorded
+top_r33,top,signoff,-0.1588,,-0.0116,612,0,4191.4,"7a70d3d with repair on global-route parasitics, from run 32 tree: route clean in 14 passes; flat SS setup -12.9 hold -2.2 ps; FF hold -11.6 ps; IR 2.15% pass; 143 slew pins; skew 212 ps insertion 637 ps; hold buffers 5.91%; sign-off not recorded"
 tile_r6,tile,signoff,0.0168,,0.0007,0,0,3150.3,release 1.0 build of e7fca3e (make signoff on a clean clone beside the lock): tile run 4's figures again; SIGNOFF PASS (28 passed); record unchanged; release bars pass
-top_r34,top,signoff,-0.0214,,-0.0127,612,0,4194.6,release 1.0 build of e7fca3e at 8 threads: route clean in 11 passes; SIGNOFF FAIL (26 passed; open slack clocks electrical); setup -21.4 ps SS, hold -12.7 ps FF; 232 slew pins; IR 2.15%; 181.8 mW; skew 214.4 insertion 640.0 ps; hold buffers 5.98%; handoff pass; recorded
-top_r33e,top,signoff,0.0010,,0.0065,,0,4240.2,ECO trial 2 on run 33's route (one round, clock steps off; runs/top_eco_r33.rst): sign-off setup and hold pass at every mode and corner; 158 slew and 7 capacitance pins; 5 M6 spacing markers at the array clock row; hold buffers 6.82%; DRC pass; not adopted
-top_r35,top,grt,,,,66,,,ring endpoint registers pre-placed from the array's west edge (runs/top_ring_crossing.rst): crossing nets 89 -> 24 and overflow 612 -> 66, but setup -328.7 ps before repair on the ring-to-core crossing into the event counters; not adopted
-top_r36,top,grt,,,,602,,,resistance-aware layer assignment from run 33's tree (runs/top_ring_crossing.rst): M7 demand 8.61% -> 9.84%, M3 overflow 390 -> 391, slew misses found 136 -> 138; stopped, not adopted
+top_r34,top,signoff,-0.0214,,-0.0127,612,0,4194.6,"release 1.0 build of e7fca3e at 8 threads: route clean in 11 passes; SIGNOFF FAIL (26 passed; open slack clocks electrical); setup -21.4 ps SS, hold -12.7 ps FF; 232 slew pins; IR 2.15%; 181.8 mW; skew 214.4 insertion 640.0 ps; hold buffers 5.98%; handoff pass; recorded"
+top_r33e,top,signoff,0.0010,,0.0065,,0,4240.2,"ECO trial 2 on run 33's route (one round, clock steps off; runs/top_eco_r33.rst): sign-off setup and hold pass at every mode and corner; 158 slew and 7 capacitance pins; 5 M6 spacing markers at the array clock row; hold buffers 6.82%; DRC pass; not adopted"
+top_r35,top,grt,,,,66,,,"ring endpoint registers pre-placed from the array's west edge (runs/top_ring_crossing.rst): crossing nets 89 -> 24 and overflow 612 -> 66, but setup -328.7 ps before repair on the ring-to-core crossing into the event counters; not adopted"
+top_r36,top,grt,,,,602,,,"resistance-aware layer assignment from run 33's tree (runs/top_ring_crossing.rst): M7 demand 8.61% -> 9.84%, M3 overflow 390 -> 391, slew misses found 136 -> 138; stopped, not adopted"
 top_r33e3,top,signoff,0.0013,,0.0068,,0,,ECO trial 3 on run 33's route (array branch's NDR nets routed again; runs/top_eco_r33.rst): sign-off routing passes (trial 2: 5 M6 markers); setup and hold pass in every mode and corner; 158 slew and 7 capacitance pins; --only routing slack electrical; not adopted
 top_r37,top,signoff,-0.0011,,-0.0243,72,0,4060.9,ring endpoint in the south strip with the held-field bound (commit 74baff2; runs/top_r37.rst): SIGNOFF FAIL (25 passed; record; open slack clocks electrical); slew pins 232 -> 82; clock slew 346 -> 146.7 ps; setup -1.1 ps; hold -24.3 ps SS at the issue ports; port skew 138.5 ps (scan entry registers); skew 257.0 insertion 619.6 ps; hold buffers 3.74%
-top_r37e,top,signoff,,,-0.0217,,1,,ECO trial 4 on run 37's route (commit 8a39272, one round, clock steps off; runs/top_r37.rst): setup passes; hold -21.7 ps SS at the issue ports (reference pin frozen at the tree stage); slew pins 82 -> 36; 1 M6 marker at a tile edge; --only routing slack electrical clocks; not adopted
+top_r37e,top,signoff,,,-0.0217,,1,,"ECO trial 4 on run 37's route (commit 8a39272, one round, clock steps off; runs/top_r37.rst): setup passes; hold -21.7 ps SS at the issue ports (reference pin frozen at the tree stage); slew pins 82 -> 36; 1 M6 marker at a tile edge; --only routing slack electrical clocks; not adopted"
+top_r38,top,route,,,,72,0,,run 37's tree with the port reference re-read at global route (commit a8c1b53; runs/top_r38_r39.rst): reference result_data[118]; grt setup -39.4 ps at scan_out[0] (flow SDC); hold -3.2 ps after 368 buffers; route clean; sign-off did not end (build folder lost with the machine)
+top_r39,top,grt,0.0002,,0.0100,150,,,"run 37's placement with commit 41f3546's tree stage (sink slew buffers, retap) and the channel's M3/M5 closed (runs/top_r38_r39.rst): late leaves to 434-461 ps (estimate); 2,280 hold buffers; M7 overflow 97; stopped in detailed route (build folder lost with the machine)"
