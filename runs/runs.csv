@@ -72,3 +72,5 @@ top_r37,top,signoff,-0.0011,,-0.0243,72,0,4060.9,ring endpoint in the south stri
 top_r37e,top,signoff,,,-0.0217,,1,,"ECO trial 4 on run 37's route (commit 8a39272, one round, clock steps off; runs/top_r37.rst): setup passes; hold -21.7 ps SS at the issue ports (reference pin frozen at the tree stage); slew pins 82 -> 36; 1 M6 marker at a tile edge; --only routing slack electrical clocks; not adopted"
 top_r38,top,route,,,,72,0,,run 37's tree with the port reference re-read at global route (commit a8c1b53; runs/top_r38_r39.rst): reference result_data[118]; grt setup -39.4 ps at scan_out[0] (flow SDC); hold -3.2 ps after 368 buffers; route clean; sign-off did not end (build folder lost with the machine)
 top_r39,top,grt,0.0002,,0.0100,150,,,"run 37's placement with commit 41f3546's tree stage (sink slew buffers, retap) and the channel's M3/M5 closed (runs/top_r38_r39.rst): late leaves to 434-461 ps (estimate); 2,280 hold buffers; M7 overflow 97; stopped in detailed route (build folder lost with the machine)"
+tile_r7,tile,signoff,0.0168,,0.0007,0,0,3150.3,make signoff 4 at 41f3546 (runs/make_signoff_4.rst): tile run 6's figures again; SIGNOFF PASS (28 passed)
+top_r40,top,signoff,-0.0159,,-0.0230,150,1,4108.2,"make signoff 4 at 41f3546 (runs/make_signoff_4.rst): SIGNOFF FAIL (25 passed; failed routing record; open slack clocks electrical); 1 M6 short at the channel; setup -15.9 ps SS; hold -7.8 ps SS at the issue ports, -23.0 ps FF tile rd_out to collector; port skew 39.7 ps (pass); clock slew 86.8 ps on 10 pins; 96 slew pins; skew 143.1 insertion 534.7 ps; hold buffers 5.11%"
