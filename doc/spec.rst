@@ -623,6 +623,18 @@ west strip, where repair can buffer both; the held fields have 1.5 periods
 (see Exceptions). A placement region for the endpoint made the global
 placer diverge, as it had for the decode registers.
 
+The channel between the tile columns is 4.1 um wide and holds no cells. Global
+route gives its vertical layers M3 and M5 no capacity over the tile rows
+(``flow/top/global_route_pre.tcl``), so that a wire that runs up the channel
+takes M7, with about a third of M3's resistance per um, or goes round by the
+west strip, where repair can buffer it. In top run 37 the global router took
+the held fields up the channel on M3, 230 um between repeaters at its two
+ends, and they came out at 0.9 ns of slew at SS. The tiles' pins in the
+channel are on M4 and cross it horizontally. In top run 40 (commit 41f3546) 45 nets took M7 there, but
+the slew misses at SS did not fall (96 pins against run 37's 82), and the
+detailed route left one M6 short at the channel's east edge, against a tile;
+neither was traced yet.
+
 SRAM placement
 ~~~~~~~~~~~~~~
 
@@ -765,6 +777,23 @@ early, the tile registers (pin arrival plus the longest path of the tile's own
 tree from its slow view) or the top's registers, gets buffers at the clock
 entry until the two means are within 12 ps. The array branch's buffers are then
 fixed in place, and its nets are kept from repair.
+
+Two steps mend the tree's far ends. Before the branches are balanced, the
+register clock pins that the estimate puts over 50 ps of slew at SS get a
+BUFx8 among them, one for each group within 20 um, so that the leaf wire's
+resistance ends at a buffer input (top run 37 had 28 pins over the 60 ps limit
+at TT, all on such nets). After the balance, each leaf of the ungated tree
+whose registers come more than 30 ps after the mean of all the top's ``clk``
+registers is fed instead from a net of the root tree (the buffers ahead of the
+clock gates) within 80 um, with up to three BUFx4 delay cells when that tap
+is too early (``flow/top/clock_retap.tcl``). The ungated tree sits behind the
+delay that the balance puts at its root for its many early leaves in the
+north-west corner, so its leaves at the far ends of the strips came late: in
+top run 37 the scan entry registers under the scan pins came at 582.7 ps
+against a mean of 444.3 ps, routed. In top run 40 (commit 41f3546, routed and extracted) the
+latest top register came at 534.7 ps, every port register was inside
+sign-off's port-skew bar (39.7 ps against 46.85 ps), and 10 register clock
+pins were over the clock slew limit at TT (86.8 ps), against run 37's 28.
 
 Before top run 27 the array was driven from one BUFx12 per tile at the west end
 of its channel, with BUFx2 delay cells ahead of the early ones, set again on
@@ -944,6 +973,18 @@ Extraction runs in a second openroad on a written copy of the database, since
 ``extract_parasitics`` changes the database's wires: run in the stage's own
 session, it left the detailed router at about 500,000 violations at 20% of its
 first pass (top run 25).
+
+The ports' budgets count from the register clock pin nearest the mean clock
+arrival, which ``at_mean_arrival`` picks when the constraints are read. The
+flow reads them again at global route, once its parasitics are estimated and
+before timing repair, and the ECO reads them again after each extraction, so
+that repair works against the pin and mean of the parasitics it sees. Before
+that, the tree stage's pick on placement parasitics stood to the end: top run
+37 kept ``result_data[192]``'s clock pin while sign-off, on the routed wires,
+picked ``u_op_queue.next_data[319]``'s, and hold at the issue ports came out
+at -24.3 ps at SS where global route had repaired it to +10 ps. With the pick
+made again at global route, top run 40 came out at -7.8 ps there, on 8
+endpoints.
 
 The present form (top run 26) kept the old wires, but is not yet fit for the
 flow, which leaves it off: one router violation stayed, a new scan net routed

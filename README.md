@@ -19,7 +19,7 @@ tile run 6 and top run 34. The tile signs off: SIGNOFF PASS, and `signoff run
 --release` passes. The top does not: its sign-off gives SIGNOFF FAIL, with
 DRC, LVS, routing, IR drop (2.15%), power, equivalence and the gate
 simulation passing, and four groups open, each a row of the release's
-`signoff/pending` (at tag `v1.0`; on `main` the rows now describe top run 37):
+`signoff/pending` (at tag `v1.0`; on `main` the rows now describe top run 40):
 
 - slack: setup -21.4 ps at SS on 29 endpoints (the result queue's write
   pointer into an SRAM's write data) and hold -12.7 ps at FF on 101 endpoints
@@ -43,17 +43,23 @@ the block with its pins, outline, supply straps and clock entry points fixed;
 **Since release 1.0** (on `main` only). The flow places the ring endpoint's
 registers in the south strip, as the floorplan has them, and the crossing's
 held fields have 1.5 core periods, whose premises `make check-crossing-held`
-asserts in every bench test. Top run 37 (commit 74baff2, built from synthesis
-with tile run 6, not a clean `make signoff`,
-[runs/top_r37.rst](runs/top_r37.rst)) gives SIGNOFF FAIL with the same groups
-open as the release (slack, clocks, electrical; record fails, as it must in
-an unrecorded run), and its own figures: slew misses 82 pins (release 232),
-clock slew 146.7 ps at TT on 28 pins (346 ps, 121), setup -1.1 ps (-21.4),
-but hold -24.3 ps at SS at the issue ports (+11.9), which the flow repairs
-against a port reference pin picked at the tree stage and kept since, and port
-skew 138.5 ps (79.4) from the top's clock tree, whose own check reads 257.0 ps
-of skew and 619.6 ps of insertion. Its pending rows are in
-[signoff/pending](signoff/pending). The routed-database ECO now routes the
+asserts in every bench test. The tree stage puts buffers among far register
+clock pins and feeds the ungated tree's late leaves from the root tree; global
+route picks the ports' reference pin again on its own parasitics before
+repair, and closes M3 and M5 in the channel between the tile columns. The
+latest build is one `make signoff` on a clean checkout of commit 41f3546
+([runs/make_signoff_4.rst](runs/make_signoff_4.rst), tile run 7 and top run
+40). The tile signs off again. The top gives SIGNOFF FAIL: routing fails on
+one M6 short at the channel's east edge, record fails (as it must for an
+unrecorded build), and slack, clocks and electrical stay open. Against top run
+37 (commit 74baff2, [runs/top_r37.rst](runs/top_r37.rst)): port skew now
+passes (39.7 ps against 46.85; was 138.5), clock slew 86.8 ps at TT on 10 pins
+(146.7, 28), hold at SS -7.8 ps on 8 endpoints at the issue ports (-24.3), a
+new FF hold class of -23.0 ps from a tile's `rd_out` into the collector,
+setup -15.9 ps at `issue_valid` (-1.1), and 96 slew pins (82). The own
+clock-tree check reads 143.1 ps of skew (257.0) and 534.7 ps of insertion,
+inside its 595 ps limit (619.6), and hold buffers are 5.11%. The build's
+pending rows are in [signoff/pending](signoff/pending). The routed-database ECO now routes the
 array branch's wires again, which cleared its M6 spacing markers; on run 33's
 route it passes sign-off's routing, setup and hold
 ([runs/top_eco_r33.rst](runs/top_eco_r33.rst)), but it stays off by default
