@@ -19,10 +19,12 @@ proc center {box} {
 # (and one feeder register on a trunk net of the ungated tree) whose wires reach tens of um
 # to a few far registers. The tree stage's estimate at SS put every one of those nets over
 # 50 ps and no other, so the far registers get a buffer among them here, before the branches
-# are balanced, as the ECO does on extracted wires (eco_clock.tcl).
+# are balanced, as the ECO does on extracted wires (eco_clock.tcl). At 50 ps (top run 40: 11
+# buffers for 45 pins) sign-off still found 10 pins over 60 ps at TT, up to 86.8 ps at
+# u_op_queue.buffer_data[449], so the estimate's bar is 40 ps.
 source $::env(PROJECT_ROOT)/flow/top/eco_clock.tcl
 estimate_parasitics -placement
-::eco_clock_sink_slew 50 20 BUFx8_ASAP7_75t_L clkslew
+::eco_clock_sink_slew 40 20 BUFx8_ASAP7_75t_L clkslew
 
 # Gated branches
 # The tree builder balances the branches below the top's 43 clock gates, and its own tree of

@@ -135,6 +135,14 @@ export GLOBAL_ROUTE_ARGS = -congestion_iterations 12 -congestion_report_iter_ste
 # (about 46 min, 885 hold buffers), and the route still came out clean.
 export SKIP_INCREMENTAL_REPAIR = 0
 
+# Detailed route's last violations: the nets that they name lose their wires and are routed
+# again on their guides, up to this many rounds (flow/top/route_cleanup.tcl). Top run 40 ended
+# its passes with one M6 short at the channel, which sign-off's routing check found.
+export POST_DETAIL_ROUTE_TCL = $(PROJECT_ROOT)/flow/top/route_cleanup.tcl
+export ROUTE_CLEANUP_ROUNDS ?= 1
+# Slew margin (percent) of global route's repair alone; 0 leaves the stock repair (global_route_pre.tcl)
+export TOP_GRT_SLEW_MARGIN ?= 0
+
 # Timing ECO on the routed database (flow/top/eco.tcl), ahead of filler placement
 # Repair on the extracted wires, legalize what repair added or resized, route again. Off by
 # default: on run 20's route (top run 24) its estimate after repair was setup +8.1 ps and

@@ -14,7 +14,7 @@
 # The route stage clears the flow's slack margins from the environment, so config.mk hands
 # them over under names of their own.
 foreach name {ECO_SETUP_SLACK_MARGIN ECO_HOLD_SLACK_MARGIN ECO_PORT_SKEW_PS ECO_CLOCK_SLEW_PS \
-  ECO_ROUNDS ECO_NEIGHBOUR_UM ECO_BRANCH_TOLERANCE_PS ECO_EARLY_PS TILE_SLOW_LIB RCX_RULES CORNERS FASTROUTE_TCL PROJECT_SDC_FILE} {
+  ECO_ROUNDS ECO_NEIGHBOUR_UM ECO_BRANCH_TOLERANCE_PS ECO_EARLY_PS ROUTE_CLEANUP_ROUNDS TILE_SLOW_LIB RCX_RULES CORNERS FASTROUTE_TCL PROJECT_SDC_FILE} {
   if {![env_var_exists_and_non_empty $name]} {
     utl::error FLW 970 "ECO: $name is not set"
   }
@@ -115,6 +115,7 @@ set nets_before [::eco_nets]
 source $::env(FASTROUTE_TCL)
 source $::env(PROJECT_ROOT)/flow/common/repair_cells.tcl
 source $::env(PROJECT_ROOT)/flow/top/eco_clock.tcl
+source $::env(PROJECT_ROOT)/flow/top/route_cleanup.tcl
 
 # Rounds of repair and route
 # Repair sees extracted wires only on the nets that existed when the round began, and counts
@@ -319,6 +320,9 @@ for {set round 1} {$round <= $::env(ECO_ROUNDS)} {incr round} {
   utl::info FLW 978 "ECO round $round: detailed route took [expr {[clock seconds] - $route_start}] s, $markers violations left"
   if {$markers} {
     utl::warn FLW 979 "ECO round $round: $markers detailed-route violations remain, see $drc_report"
+    # The nets that they name are routed again (flow/top/route_cleanup.tcl); ECO trial 4 on
+    # run 37 ended its route with one M6 spacing marker at a tile's edge.
+    ::route_cleanup $drc_report $route_args $::env(ROUTE_CLEANUP_ROUNDS)
   }
 
   ::eco_extract round$round

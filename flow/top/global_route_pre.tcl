@@ -146,3 +146,12 @@ if {[info commands stock_repair_timing_helper] eq ""} {
     stock_repair_timing_helper {*}$args
   }
 }
+
+# Slew margin of global route's repair (percent of the limit), for this stage alone
+# Off by default (0). The routed wires of long nets come out slower than global route's
+# estimate: after this stage's repair, top run 40's sign-off found 96 pins over the slew
+# limit on the routed wires.
+if {[info exists ::env(TOP_GRT_SLEW_MARGIN)] && $::env(TOP_GRT_SLEW_MARGIN) > 0} {
+  set ::env(SLEW_MARGIN) $::env(TOP_GRT_SLEW_MARGIN)
+  utl::info FLW 951 "Global route's repair keeps $::env(SLEW_MARGIN)% of the slew limit in hand."
+}
