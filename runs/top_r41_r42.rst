@@ -1,0 +1,92 @@
+Top runs 41 and 42: capture margins, route cleanup, sink-slew bar, slew margin at global route
+=============================================================================================
+
+The build machine had been replaced, so every build folder was gone. The tile was rebuilt
+first (tile run 8, ``make tile-abstract`` at 8 threads, 62 min); ``signoff run
+signoff/mta_tile.toml`` on it gives SIGNOFF PASS (28 passed) with tile run 7's figures
+(setup +16.77 ps, hold +0.66 ps, cell area 3,150.3 um2, 11.356 mW).
+
+Top run 41 is commit a285f69's flow from synthesis, 8 threads, in a worktree of its own with
+tile run 8's views. Top run 42 starts from run 41's tree-stage database (``4_cts.odb``) and
+differs only at global route, with ``TOP_GRT_SLEW_MARGIN=30``, 6 threads. What a285f69 adds
+over top run 40's flow, each for a cause read in run 40's sign-off (runs/make_signoff_4.rst):
+
+- Flow-only capture margins (``sdc/mta_top.sdc``, after the tree): 30 ps more hold on the
+  collector registers that take the tiles' ``rd_out`` pins (run 40: -23.0 ps at FF on 134
+  endpoints against +10 ps after repair), 15 ps more hold on the issue entry (-7.8 ps at
+  SS), 25 ps more setup on the issue clock gate (-15.9 ps at SS on its enable).
+- The tree stage's sink-slew bar from 50 to 40 ps at SS (run 40: 10 register clock pins
+  still over 60 ps at TT).
+- Detailed route's last violations: the nets that they name lose their wires and are
+  routed again on their guides, one round (``flow/top/route_cleanup.tcl``, the route
+  stage's ``POST_DETAIL_ROUTE_TCL``, and after each ECO route).
+- ``TOP_GRT_SLEW_MARGIN``: a slew margin for global route's repair alone, off by default.
+
+A CI dry run of a285f69 on a clean clone passed (11 passed).
+
+Route cleanup tried on a small design
+-------------------------------------
+
+Before the top ran, the cleanup was tried on the platform's stock ``gcd`` design (its own
+flow run to global route in a scratch folder, not part of the project): a detailed route
+stopped after its first pass (``-droute_end_iter 0``) left 63 violations naming 29 nets;
+the cleanup took the wires off 28 of them (the 29th is VSS) and routed again with the full
+iteration count, which went 133, 73, 68, then 63 violations and stayed there. So the stage
+does what it says, but rerouting only the named nets did not clear those violations; a
+second detailed route in one session keeps the iteration count of the first unless it is
+given again, which the stage does by passing the route stage's own arguments. Whether it
+clears a short like run 40's is for the top's route to show.
+
+Tree stage (run 41)
+-------------------
+
+- 25 clock buffers among 105 register clock pins over 40 ps on 18 tree nets (run 40: 11
+  among 45 on 9 at 50 ps).
+- The clock balance's first pass read top registers 438.7 ps, tile registers 433.0 ps and
+  SRAMs 388.8 ps; the retap fed the late leaves of the ungated tree as in run 40.
+
+Nets across the tile array, read on run 41's tree-stage database
+----------------------------------------------------------------
+
+Run 40's sign-off named 96 slew pins but the nets behind them were not read. On run 41's
+``4_cts.odb`` (the same synthesis and placement flow as run 40) 59 signal nets have pins more
+than 150 um apart in y:
+
+- 28 nets, each between a ``BUFx16f`` (one ``BUFx12f``) long-wire buffer at one edge of
+  the array and a ``BUFx12f`` at the other (y 28 to 262 um), at x 123.7 to 163.0 um, that
+  is over tile column 0's east part, the channel (x 154.3 to 158.4 um) and column 1's west
+  edge. Traced through their buffers, they join the
+  ring endpoint's logic in the south strip (for example ``u_ring_endpoint.access_write``)
+  with the core registers' logic in the north strip (x 119 to 139 um, y 307 to 316 um), and
+  ``scan_en`` and the scan entry registers with tiles and logic in the north. Placement's
+  repair put their buffers at the two ends, since no cell may stand over a tile.
+- 31 nets of placement's repair buffers down the west strip (x 12 to 45 um), among them
+  the core registers' ``access_rdata`` to the ring endpoint. One chain ends at
+  ``_32815_/A2``, an AO32 in the south strip at (126, 1) um, driven by a ``BUFx2`` at
+  (39, 64) um, about 150 um away; run 40's worst slew pin has this cell's name (0.76 ns at
+  SS), and the synthesis and placement flow is the same.
+
+So the slew misses stand where the ring endpoint in the south strip and the core registers in
+the north-west corner talk across the array, as traced for run 33 (runs/top_ring_crossing.rst),
+though the ring pins themselves no longer cross.
+
+Global route
+------------
+
+============================================== ======================= =======================
+Figure                                         Top run 41              Top run 42
+============================================== ======================= =======================
+Slew misses found by repair (margin)           90 (none)               241 (30%)
+Buffers that repair added for them             148 on 90 nets          404 on 230 nets
+Setup after repair (flow SDC, with margins)    -1.39 ps at the issue   -1.39 ps at the issue
+                                               gate's enable (+23.6    gate's enable
+                                               ps without its margin)
+Hold endpoints found before repair             2,748                   2,765
+Overflow (M5, M7)                              217 (105, 74)           217 (105, 74)
+============================================== ======================= =======================
+
+Run 40's global route had overflow 150 (M7 97) and 1,768 hold endpoints.
+
+The hold pass is where the 30 ps collector margin shows: the worst endpoint stayed at
+``u_collector.west_q[7]`` at -101.0 ps (margin included) through the first 2,340
+iterations, and repair spent most of them there.

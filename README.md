@@ -69,7 +69,14 @@ the issue ports' hold still at -21.7 ps. Also since the
 release: the flow's constraints give the tiles' `scan_in` pins the shift
 period for setup, the func constraints name only leaf pins in that false
 path, and the ECO legalizes once more with the array's reach when a repair
-buffer lands over a tile.
+buffer lands over a tile. Commit a285f69, after that build, gives the flow
+(not sign-off) more hold on the collector registers that take the tiles'
+`rd_out` pins and on the issue entry, and more setup on the issue clock gate,
+where run 40's sign-off fell short of global route's repair; lowers the tree
+stage's sink-slew bar to 40 ps; and routes the nets named by detailed route's
+last violations once more (`flow/top/route_cleanup.tcl`). No sign-off figure
+of that flow exists yet: top runs 41 and 42 ([runs/top_r41_r42.rst](runs/top_r41_r42.rst))
+record what its build showed before the routed result.
 
 The array's clock branch is an H of row drivers held on M6 and M7 by the flow's
 own route guides, and clock gates whose registers spread over more than 60 um
