@@ -87,6 +87,25 @@ Overflow (M5, M7)                              217 (105, 74)           217 (105,
 
 Run 40's global route had overflow 150 (M7 97) and 1,768 hold endpoints.
 
-The hold pass is where the 30 ps collector margin shows: the worst endpoint stayed at
-``u_collector.west_q[7]`` at -101.0 ps (margin included) through the first 2,340
-iterations, and repair spent most of them there.
+The hold pass is where the 30 ps collector margin shows. Its worst endpoint was
+``u_collector.west_q[7]`` at -101.0 ps (margin included) through the first 2,340 of its
+3,620 iterations. Its table's buffer column read 2,280 at iteration 2,340 and 320 at
+2,860, and the final count is 632, so, as far as the log reads, the buffers of that first
+part did not stay. The pass then closed the collector's registers
+one after another and ended at hold +10.0 ps with 632 hold buffers (run 40: 2,280 on 1,768
+endpoints). It took 8,592 s (run 40: 3,357 s), and the global-route stage 2 h 37 min. On
+the tree-stage database with placement parasitics, ``west_q[7]`` read -19.9 ps at FF with
+the margin (-0.6 ps at SS), and its setup slack is about 640 ps; so global route's estimate
+put this class about 80 ps further from its hold than placement's did, on the same tree.
+
+Run 42 was stopped in its hold pass (1 h 45 min in, TNS -8.9 ns), once it was clear that its
+detailed route could not end before this session's results were due; its figures above are
+all that it gave.
+
+Detailed route of run 41
+------------------------
+
+To end within the session, run 41's flow was stopped as its detailed route began and the
+route stage started again on the same ``5_1_grt.odb`` with 14 threads in place of 8 (the
+machine was otherwise idle). Detailed routing results depend on the thread count, so this
+route is not the one that ``make signoff`` at 8 threads would give.
