@@ -109,3 +109,24 @@ To end within the session, run 41's flow was stopped as its detailed route began
 route stage started again on the same ``5_1_grt.odb`` with 14 threads in place of 8 (the
 machine was otherwise idle). Detailed routing results depend on the thread count, so this
 route is not the one that ``make signoff`` at 8 threads would give.
+
+The route at 14 threads took 24 min for its first pass (11,756 violations) and ended its 64
+passes at 3 violations, 50 min after it began, all M6 shorts of 0.09 um against the west
+edge (x 158.352 um) of a column-1 tile:
+
+================================ ==================== ====================================
+Net                              Tile                 Where (um)
+================================ ==================== ====================================
+``scan_chain[8]``                ``u_tile_r2_c1``     (158.35-158.44, 125.38)
+``scan_chain[16]``               ``u_tile_r1_c1``     (158.35-158.44, 176.06)
+``g_tile_reset[1].copy_q``       ``u_tile_r0_c1``     (158.35-158.44, 235.46)
+================================ ==================== ====================================
+
+Run 40's one short was the same kind (``scan_chain[16]`` against ``u_tile_r1_c1``). Each of
+these nets has a pin on a column-1 tile's west edge, on M4 in the channel between the tile
+columns; ``scan_chain[16]`` runs from ``u_tile_r1_c1/scan_out[0]`` at y 193.3 um down the
+channel to ``u_tile_r2_c1/scan_in[0]`` at y 135.8 um. Since run 40, global route closes M3
+and M5 in that channel over the tile rows, so such a net climbs to M7 to run vertically in a
+channel 4.03 um wide, and its M6 pieces there are what touch the tile's M6 blockage. Runs 37
+and earlier, without the closure, routed clean. The closure is therefore the likely cause;
+it was not yet taken back in a run.
