@@ -75,5 +75,5 @@ top_r39,top,grt,0.0002,,0.0100,150,,,"run 37's placement with commit 41f3546's t
 tile_r7,tile,signoff,0.0168,,0.0007,0,0,3150.3,make signoff 4 at 41f3546 (runs/make_signoff_4.rst): tile run 6's figures again; SIGNOFF PASS (28 passed)
 top_r40,top,signoff,-0.0159,,-0.0230,150,1,4108.2,"make signoff 4 at 41f3546 (runs/make_signoff_4.rst): SIGNOFF FAIL (25 passed; failed routing record; open slack clocks electrical); 1 M6 short at the channel; setup -15.9 ps SS; hold -7.8 ps SS at the issue ports, -23.0 ps FF tile rd_out to collector; port skew 39.7 ps (pass); clock slew 86.8 ps on 10 pins; 96 slew pins; skew 143.1 insertion 534.7 ps; hold buffers 5.11%"
 tile_r8,tile,signoff,0.0168,,0.0007,0,0,3150.3,"tile rebuilt on a new build machine (make tile-abstract at bc298ef, 8 threads, 62 min): tile run 7's figures again; SIGNOFF PASS (28 passed)"
-top_r41,top,grt,,,,217,,,"commit a285f69 from synthesis (runs/top_r41_r42.rst): capture margins in the flow, sink-slew bar 40 ps (25 buffers, 105 pins), route cleanup stage; grt repair: 90 slew misses, setup -1.39 ps with margin, 2,748 hold endpoints"
-top_r42,top,grt,,,,217,,,"run 41's tree with TOP_GRT_SLEW_MARGIN=30 (runs/top_r41_r42.rst): grt repair found 241 slew misses and added 404 buffers on 230 nets (run 41: 90, 148)"
+top_r41,top,signoff,-0.0215,,-0.0231,217,3,4319.4,"commit a285f69 from synthesis, routed at 14 threads (runs/top_r41_r42.rst): --only routing slack electrical clocks, not recorded; 3 M6 shorts at column-1 tile edges (route cleanup made 6, then 3 read by sign-off); setup -21.5 ps; hold -18.3 SS -23.1 FF (issue entry); slew pins 50; clock slew 62.1 ps 7 pins; port skew 102.1 ps (fails); hold buffers 9.72% (fails); skew 187.7 insertion 584.6 ps; not adopted"
+top_r42,top,grt,,,,217,,,"run 41's tree with TOP_GRT_SLEW_MARGIN=30 (runs/top_r41_r42.rst): grt repair found 241 slew misses and added 404 buffers on 230 nets (run 41: 90, 148); stopped in its hold pass"

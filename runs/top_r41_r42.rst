@@ -90,10 +90,10 @@ Run 40's global route had overflow 150 (M7 97) and 1,768 hold endpoints.
 The hold pass is where the 30 ps collector margin shows. Its worst endpoint was
 ``u_collector.west_q[7]`` at -101.0 ps (margin included) through the first 2,340 of its
 3,620 iterations. Its table's buffer column read 2,280 at iteration 2,340 and 320 at
-2,860, and the final count is 632, so, as far as the log reads, the buffers of that first
-part did not stay. The pass then closed the collector's registers
-one after another and ended at hold +10.0 ps with 632 hold buffers (run 40: 2,280 on 1,768
-endpoints). It took 8,592 s (run 40: 3,357 s), and the global-route stage 2 h 37 min. On
+2,860, and its closing line counts 632; the routed top's cell mix (below) counts 5,740 hold
+buffers, so the log's counts are per part and the buffers stayed. The pass then closed the collector's registers
+one after another and ended at hold +10.0 ps (run 40: 2,280 buffers on 1,768 endpoints).
+It took 8,592 s (run 40: 3,357 s), and the global-route stage 2 h 37 min. On
 the tree-stage database with placement parasitics, ``west_q[7]`` read -19.9 ps at FF with
 the margin (-0.6 ps at SS), and its setup slack is about 640 ps; so global route's estimate
 put this class about 80 ps further from its hold than placement's did, on the same tree.
@@ -130,3 +130,65 @@ and M5 in that channel over the tile rows, so such a net climbs to M7 to run ver
 channel 4.03 um wide, and its M6 pieces there are what touch the tile's M6 blockage. Runs 37
 and earlier, without the closure, routed clean. The closure is therefore the likely cause;
 it was not yet taken back in a run.
+
+The route cleanup (one round) then took the wires off those 3 nets and ran the detailed
+router again: 2,051 s, its first pass at 16 violations, and it ended at 6, two M6 shorts of
+the same kind on each of the same three nets (at y 125.38 and 126.46, 176.06 and 176.64,
+235.46 and 237.70 um). So routing the named nets again on their own guides does not clear
+these shorts; the stage stays in the flow, where it costs about 35 min when violations are
+left, and its result here is recorded as a failed fix.
+
+Sign-off and own checks on run 41
+---------------------------------
+
+``signoff run signoff/mta_top.toml --only routing,slack,electrical,clocks`` with ``--out``
+(not recorded; SIGNOFF PARTIAL, all four groups open against run 40's pending rows), and
+the own checks, on run 41's final database:
+
+.. image:: top_r41_final.png
+
+=============================================== ======================= =======================
+Figure                                          Top run 40              Top run 41
+=============================================== ======================= =======================
+Routing                                         1 M6 short              3 M6 shorts (above)
+Setup at SS (func)                              -15.9 ps, 6 endpoints   -21.5 ps, 5 endpoints
+                                                (``issue_valid`` into   (``u_decode.throttle_open``
+                                                the issue gate)         into a feeder row gate's
+                                                                        enable)
+Hold at SS; at FF                               -7.8 ps, 8; -23.0 ps,   -18.3 ps, 2; -23.1 ps,
+                                                134 (collector)         125 (``issue_col_data[2]``
+                                                                        into the issue entry worst;
+                                                                        the result queue's and ring
+                                                                        endpoint's registers; no
+                                                                        collector register among
+                                                                        the 10 that the report
+                                                                        lists)
+Port skew at SS (clk)                           39.7 ps, pass           102.1 ps, 128 of 823 over
+                                                                        (``result_data[20]``)
+Clock slew at TT                                86.8 ps, 10 pins        62.1 ps, 7 pins
+Slew pins over 320 ps at SS                     96 (0.76 ns)            50 (0.74 ns at
+                                                                        ``place7444/A``)
+Hold buffers (check-cell-mix)                   5.11%                   9.72%, 5,740 (fails)
+Skew, insertion (check-clock-tree)              143.1, 534.7 ps         187.7, 584.6 ps
+Neighbouring tiles                              42.0 ps                 41.6 ps
+check-array-branch                              2 problems              5 problems
+Flat hold at FF (check-flat-timing)             -26.7 ps                -37.8 ps
+=============================================== ======================= =======================
+
+What the run shows:
+
+- The issue gate's setup margin moved that path off the worst list; the worst setup path is
+  now another clock gate's enable (a feeder row gate, from decode's throttle).
+- No collector register is among the 10 worst FF hold endpoints that sign-off's report
+  lists (run 40's worst class); the collector margin took hold buffers over
+  the 8% limit and global route's hold repair to 2 h 23 min; it is taken out of the flow
+  again (commit after a285f69).
+- The issue entry's 15 ps did not clear its hold (-18.3 ps at SS).
+- Slew pins fell from 96 to 50 and clock slew pins from 10 to 7, but port skew now fails
+  (128 port registers over, led by the result port's registers) and the own clock-tree
+  skew rose to 187.7 ps. Which of a285f69's changes moved the port registers (the 25 sink-slew
+  buffers of the 40 ps bar, or the hold buffers) was not traced.
+- Run 41 is not adopted. The route cleanup stays in the flow switched off
+  (``ROUTE_CLEANUP_ROUNDS=0``); the issue entry and issue gate margins and the 40 ps bar
+  stay, unrun together without the collector margin. ``flat_timing_slow`` was started after
+  these figures were read; its result is not part of this record.

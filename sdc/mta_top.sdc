@@ -89,18 +89,18 @@ if {![info exists scan_enable_held] && [info exists ::clock_tree_built]} {
   set_clock_uncertainty -hold [expr {8 + 25}] [get_pins *u_ram/clk]
 }
 
-# Three more classes where sign-off's routed figure fell short of what the flow had repaired
+# Two more classes where sign-off's routed figure fell short of what the flow had repaired
 # to on global route's parasitics (top run 40), each given the shortfall and a few ps more
-# on its capture pins, in the flow only, in the same way:
-# - the collector's registers that take the tiles' rd_out pins (west_q, slice_data): hold at
-#   FF -23.0 ps on 134 of them at sign-off, where repair had left +10 ps; 30 ps more hold;
+# on its capture pins, in the flow only, in the same way. (A third, 30 ps more hold on the
+# collector registers that take the tiles' rd_out pins, cleared that class at sign-off in
+# top run 41 but took hold buffers to 9.72% of cell area, over the 8% limit, and global
+# route's hold repair to 8,592 s; it is taken out again.)
 # - the issue entry, which takes the issue ports: hold at SS -7.8 ps on 8 endpoints, against
 #   +10 ps after repair; 15 ps more hold;
 # - the issue clock gate, whose enable is the issue_valid port: setup at SS -15.9 ps on its
 #   enable, against +0.17 ps after repair; 25 ps more setup.
 if {![info exists scan_enable_held] && [info exists ::clock_tree_built]} {
   foreach {kind extra pattern} {
-    hold 30 {u_collector.west_q*/CLK u_collector.slice_data*/CLK}
     hold 15 {issue_entry*/CLK}
     setup 25 {u_issue_gate.u_icg*/CLK}
   } {

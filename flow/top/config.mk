@@ -137,9 +137,10 @@ export SKIP_INCREMENTAL_REPAIR = 0
 
 # Detailed route's last violations: the nets that they name lose their wires and are routed
 # again on their guides, up to this many rounds (flow/top/route_cleanup.tcl). Top run 40 ended
-# its passes with one M6 short at the channel, which sign-off's routing check found.
+# its passes with one M6 short at the channel. Off (0): in top run 41 one round took 2,051 s
+# and left 6 shorts on the same 3 nets where there had been 3.
 export POST_DETAIL_ROUTE_TCL = $(PROJECT_ROOT)/flow/top/route_cleanup.tcl
-export ROUTE_CLEANUP_ROUNDS ?= 1
+export ROUTE_CLEANUP_ROUNDS ?= 0
 # Slew margin (percent) of global route's repair alone; 0 leaves the stock repair (global_route_pre.tcl)
 export TOP_GRT_SLEW_MARGIN ?= 0
 

@@ -322,7 +322,9 @@ for {set round 1} {$round <= $::env(ECO_ROUNDS)} {incr round} {
     utl::warn FLW 979 "ECO round $round: $markers detailed-route violations remain, see $drc_report"
     # The nets that they name are routed again (flow/top/route_cleanup.tcl); ECO trial 4 on
     # run 37 ended its route with one M6 spacing marker at a tile's edge.
-    ::route_cleanup $drc_report $route_args $::env(ROUTE_CLEANUP_ROUNDS)
+    if {$::env(ROUTE_CLEANUP_ROUNDS) > 0} {
+      ::route_cleanup $drc_report $route_args $::env(ROUTE_CLEANUP_ROUNDS)
+    }
   }
 
   ::eco_extract round$round

@@ -7,7 +7,9 @@
 # violation names, and runs the detailed router again on the same guides, so that those nets
 # are laid anew with every other wire kept, as the stock stage does after antenna repair.
 # The rounds stop when the report is clean or after the given count; what is left is warned
-# of, and sign-off's routing check judges the result.
+# of, and sign-off's routing check judges the result. Off by default (ROUTE_CLEANUP_ROUNDS
+# 0): in top run 41 one round took 2,051 s and turned 3 M6 shorts at the channel into 6 on
+# the same nets.
 
 # Nets named by the violations of a detailed-route report (the router's -output_drc)
 proc ::route_violation_nets {report} {
@@ -80,7 +82,7 @@ proc ::route_cleanup {report route_args rounds} {
 }
 
 # As the route stage's hook: the stage's own arguments, less its report and maze file
-if {[info exists ::all_args]} {
+if {[info exists ::all_args] && $::env(ROUTE_CLEANUP_ROUNDS) > 0} {
   set cleanup_args {}
   set skip 0
   foreach argument $::all_args {

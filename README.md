@@ -69,14 +69,18 @@ the issue ports' hold still at -21.7 ps. Also since the
 release: the flow's constraints give the tiles' `scan_in` pins the shift
 period for setup, the func constraints name only leaf pins in that false
 path, and the ECO legalizes once more with the array's reach when a repair
-buffer lands over a tile. Commit a285f69, after that build, gives the flow
-(not sign-off) more hold on the collector registers that take the tiles'
-`rd_out` pins and on the issue entry, and more setup on the issue clock gate,
-where run 40's sign-off fell short of global route's repair; lowers the tree
-stage's sink-slew bar to 40 ps; and routes the nets named by detailed route's
-last violations once more (`flow/top/route_cleanup.tcl`). No sign-off figure
-of that flow exists yet: top runs 41 and 42 ([runs/top_r41_r42.rst](runs/top_r41_r42.rst))
-record what its build showed before the routed result.
+buffer lands over a tile. Top run 41 (commit a285f69, routed at 14 threads,
+[runs/top_r41_r42.rst](runs/top_r41_r42.rst)) gave the flow, not sign-off,
+more hold on the collector's tile-capture registers and the issue entry and
+more setup on the issue clock gate, a 40 ps tree-stage sink-slew bar, and a
+route cleanup round. Its subset sign-off: slew pins 96 -> 50, clock slew
+62.1 ps on 7 pins, the issue-gate setup path gone, but 3 M6 shorts of run 40's
+kind at the channel, setup -21.5 ps, hold -23.1 ps at FF at the issue entry,
+port skew failing again (102.1 ps) and hold buffers at 9.72%. It is not
+adopted: the collector margin is taken out again and the route cleanup is off
+(`ROUTE_CLEANUP_ROUNDS=0`); the flow on `main` since then has not been run.
+The M6 shorts all lie on nets with pins in the channel whose M3 and M5 global
+route closes.
 
 The array's clock branch is an H of row drivers held on M6 and M7 by the flow's
 own route guides, and clock gates whose registers spread over more than 60 um
