@@ -143,6 +143,11 @@ export POST_DETAIL_ROUTE_TCL = $(PROJECT_ROOT)/flow/top/route_cleanup.tcl
 export ROUTE_CLEANUP_ROUNDS ?= 0
 # Slew margin (percent) of global route's repair alone; 0 leaves the stock repair (global_route_pre.tcl)
 export TOP_GRT_SLEW_MARGIN ?= 0
+# Vertical layers that global route gets no capacity on in the channel between the tile
+# columns (global_route_pre.tcl); top runs 40 and 41 closed M3 and M5
+export TOP_CHANNEL_CLOSED_LAYERS ?= M3
+# Clock fixes of the ECO on global route's parasitics, ahead of timing repair (global_route_pre.tcl)
+export TOP_GRT_CLOCK_REBALANCE ?= 0
 
 # Timing ECO on the routed database (flow/top/eco.tcl), ahead of filler placement
 # Repair on the extracted wires, legalize what repair added or resized, route again. Off by

@@ -344,12 +344,13 @@ proc ::eco_tile_tree_ps {} {
   return $value
 }
 
-proc ::eco_branch_rebalance {tolerance_ps step_ps cell} {
-  set block [ord::get_db_block]
+# The tiles' register mean: each tile's clock pin arrival plus the longest path of the
+# tile's tree in its slow view (ps)
+proc ::eco_tile_register_mean {} {
   set tile_tree [::eco_tile_tree_ps]
   set tile_sum 0.0
   set tiles 0
-  foreach inst [$block getInsts] {
+  foreach inst [[ord::get_db_block] getInsts] {
     if {[regexp {^u_tile_r\d+_c\d+$} [$inst getName]]} {
       set tile_sum [expr {$tile_sum + [::eco_arrival [get_pins [$inst getName]/clk]] + $tile_tree}]
       incr tiles
@@ -358,7 +359,15 @@ proc ::eco_branch_rebalance {tolerance_ps step_ps cell} {
   if {!$tiles} {
     utl::error FLW 957 "ECO: no tile clock pins"
   }
-  set target [expr {$tile_sum / $tiles}]
+  return [expr {$tile_sum / $tiles}]
+}
+
+# TARGET, when given, replaces the tiles' register mean on the present parasitics (ps).
+proc ::eco_branch_rebalance {tolerance_ps step_ps cell {target ""}} {
+  set block [ord::get_db_block]
+  if {$target eq ""} {
+    set target [::eco_tile_register_mean]
+  }
 
   set master [[ord::get_db] findMaster $cell]
   set removed 0
@@ -444,6 +453,10 @@ proc ::eco_branch_rebalance {tolerance_ps step_ps cell} {
       lassign [$gate getLocation] x y
       for {set k 0} {$k < min(6, int(round(-$offset / $step_ps)))} {incr k} {
         set name clkdelay_eco[incr ::eco_branch_cells]
+        # names stay unique when global route's rebalance has used some already
+        while {[$block findInst $name] ne "NULL"} {
+          set name clkdelay_eco[incr ::eco_branch_cells]
+        }
         set buffer [odb::dbInst_create $block $master $name]
         set net [odb::dbNet_create $block ${name}_out]
         $net setSigType CLOCK
@@ -471,18 +484,11 @@ set ::eco_branch_cells 0
 # feeder's enable registers at 387 to 440 ps against tiles at 422 to 529 ps). Each register
 # of clk more than LIMIT ps ahead of the tiles' register mean gets buffers on its own clock
 # pin, one at a time, until it is within LIMIT or has MAX_BUFFERS.
-proc ::eco_early_registers {limit_ps cell max_buffers} {
+proc ::eco_early_registers {limit_ps cell max_buffers {prefix eco_early} {target ""}} {
   set block [ord::get_db_block]
-  set tile_tree [::eco_tile_tree_ps]
-  set tile_sum 0.0
-  set tiles 0
-  foreach inst [$block getInsts] {
-    if {[regexp {^u_tile_r\d+_c\d+$} [$inst getName]]} {
-      set tile_sum [expr {$tile_sum + [::eco_arrival [get_pins [$inst getName]/clk]] + $tile_tree}]
-      incr tiles
-    }
+  if {$target eq ""} {
+    set target [::eco_tile_register_mean]
   }
-  set target [expr {$tile_sum / max(1, $tiles)}]
   set index 0
   set moved 0
   foreach pin [::eco_register_clock_pins] {
@@ -499,7 +505,7 @@ proc ::eco_early_registers {limit_ps cell max_buffers} {
       set net [get_full_name [get_nets -of_objects $pin]]
       insert_buffer -buffer_cell $cell -net $net -load_pins [list [get_full_name $pin]] \
         -location [lmap v [::eco_pin_xy $pin] {expr {double($v) / [$block getDbUnitsPerMicron]}}] \
-        -buffer_name eco_early_$index -net_name eco_early_net_$index
+        -buffer_name ${prefix}_$index -net_name ${prefix}_net_$index
       incr index
       incr count
       set arrival [get_property $pin arrival_max_rise]

@@ -89,15 +89,21 @@ if {$::env(TOP_ARRAY_DRIVERS) eq "rows"} {
   }
 }
 
-# Vertical channel between the tile columns on M7 only
+# Vertical layers closed in the channel between the tile columns
 # The channel between the two tile columns is 4.1 um wide and holds no cells. The global
 # router took the ring crossing's held fields (ring endpoint in the south strip, core
 # registers in the north strip) up it on M3, 230 um with no room for a repeater: in top run
 # 37 the repeaters stood at both ends of the channel, and sign-off found 0.88 to 0.92 ns of
 # slew at SS at the far ones (limit 320 ps; M3 has about three times M7's resistance per um).
-# The tiles block M1 to M6, so over a tile row the channel's vertical layers M3 and M5 get
-# no capacity, and vertical wires there take M7, or the west strip, where repair can buffer
-# them. The tiles' pins in the channel are on M4 and cross it horizontally.
+# The tiles block M1 to M6, so over a tile row the channel's vertical layers named in
+# TOP_CHANNEL_CLOSED_LAYERS get no capacity, and vertical wires there take the others, or the
+# west strip, where repair can buffer them. The tiles' pins in the channel are on M4 and
+# cross it horizontally.
+# Top runs 40 and 41 closed both M3 and M5. Every net with a pin in the channel then climbed
+# from M4 to M7 through an M6 landing inside the 4 um channel, and detailed route left four
+# such landings 0.09 um into a column-1 tile's M6 obstruction (runs 40 and 41, shorts at
+# x 158.352 um on scan_chain[8], scan_chain[16] and g_tile_reset[1].copy_q); runs up to 37,
+# with the channel open, routed clean. M5 is therefore open again and M3 alone is closed.
 set block [ord::get_db_block]
 set dbu [$block getDbUnitsPerMicron]
 set tiles {}
@@ -111,7 +117,7 @@ foreach west $tiles {
   foreach east $tiles {
     set gap [expr {[$east xMin] - [$west xMax]}]
     if {$gap > 0 && $gap < 10 * $dbu && [$east yMin] == [$west yMin]} {
-      foreach layer {M3 M5} {
+      foreach layer $::env(TOP_CHANNEL_CLOSED_LAYERS) {
         set_global_routing_region_adjustment \
           [list [expr {[$west xMax] / double($dbu)}] [expr {[$west yMin] / double($dbu)}] \
             [expr {[$east xMin] / double($dbu)}] [expr {[$west yMax] / double($dbu)}]] \
@@ -121,7 +127,7 @@ foreach west $tiles {
     }
   }
 }
-utl::info FLW 932 "Vertical channel: M3 and M5 closed beside $channels tile pairs."
+utl::info FLW 932 "Vertical channel: [join $::env(TOP_CHANNEL_CLOSED_LAYERS) { and }] closed beside $channels tile pairs."
 
 # Port budgets counted again on global route's parasitics
 # The ports' budgets count from the register clock pin nearest the mean clock arrival
@@ -133,9 +139,53 @@ utl::info FLW 932 "Vertical channel: M3 and M5 closed beside $channels tile pair
 # repair, once the global routes are estimated, so that repair works to the pin and mean that
 # these parasitics give. Reading them again replaces each port's delay and its reference pin
 # (one input delay per port and edge stays, as a trial on run 37's tree stage showed).
+#
+# Clock branches balanced on global route's parasitics
+# The tree stage balances the gated branches on placement parasitics. Global route then takes
+# some tree nets far round the congested columns beside the SRAMs: in top run 41,
+# clknet_2_1_0_clk, 92 um between its pins, went 261 um round the west SRAMs, and the result
+# gate's branch, balanced at the tree stage, reached its registers at 581 ps against a port
+# register mean of 443 ps (port skew 102 ps at sign-off, limit 46.85 ps); the issue gate's
+# branch came 45 ps late, and the issue ports' hold missed by 18 ps. With
+# TOP_GRT_CLOCK_REBALANCE at 1, the clock fixes of the routed-database ECO (eco_clock.tcl) run
+# here first, on global route's parasitics and ahead of timing repair: delay buffers move
+# ahead of clock gates whose enable misses setup, and late gated branches lose delay buffers
+# and early ones gain them against the tiles' register mean. The changed nets are legalized
+# and routed again before the constraints are read. (The ECO's other two clock fixes, buffers
+# on the clock pins of early registers and early port registers, insert their buffers
+# through the resizer, which stops here on the parasitics of the nets that the first two
+# removed, EST-0104, even after those nets were routed and estimated again. In the trial
+# that stopped so, on run 41's tree, the early registers' step had found none.)
+# The target is the tiles' register mean estimated as the tree stage does it, on placement
+# parasitics with the array branch's own wire RC: global route takes the array branch at
+# default width, while its routed wires follow the wide guides drawn after this stage's
+# repair (clock_guides.tcl). In top run 41 that estimate gave 433.0 ps and the routed tiles
+# 420.0 ps (pin arrival plus the tile tree's 215.8 ps).
+proc ::grt_clock_rebalance {} {
+  source $::env(PROJECT_ROOT)/flow/top/eco_clock.tcl
+  set_wire_rc -clock -resistance [lindex $::env(TOP_ARRAY_WIRE_RC) 0] \
+    -capacitance [lindex $::env(TOP_ARRAY_WIRE_RC) 1]
+  estimate_parasitics -placement
+  set target [::eco_tile_register_mean]
+  set_wire_rc -clock -resistance [lindex $::env(TOP_CLOCK_WIRE_RC) 0] \
+    -capacitance [lindex $::env(TOP_CLOCK_WIRE_RC) 1]
+  estimate_parasitics -global_routing
+  utl::info FLW 912 [format "Clock rebalance at global route: the tiles' register mean %.1f ps (tree stage's estimate), on these parasitics %.1f ps" \
+    $target [::eco_tile_register_mean]]
+  global_route -start_incremental
+  ::eco_gate_enable_setup $::env(ECO_SETUP_SLACK_MARGIN)
+  ::eco_branch_rebalance $::env(ECO_BRANCH_TOLERANCE_PS) 25 BUFx4_ASAP7_75t_L $target
+  detailed_placement
+  global_route -end_incremental
+  estimate_parasitics -global_routing
+}
+
 if {[info commands stock_repair_timing_helper] eq ""} {
   rename repair_timing_helper stock_repair_timing_helper
   proc repair_timing_helper {args} {
+    if {$::env(TOP_GRT_CLOCK_REBALANCE)} {
+      ::grt_clock_rebalance
+    }
     set ::clock_tree_built 1
     array unset ::clock_arrival::chosen
     read_sdc $::env(PROJECT_SDC_FILE)
