@@ -458,3 +458,8 @@ estimate_parasitics -placement
 report_tns
 report_wns
 report_worst_slack -min
+
+# Gated branches balanced again on a trial global route (clock_grt_balance.tcl)
+if {$::env(TOP_TREE_GRT_BALANCE)} {
+  source $::env(PROJECT_ROOT)/flow/top/clock_grt_balance.tcl
+}

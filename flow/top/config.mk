@@ -106,6 +106,8 @@ export PRE_CTS_TCL = $(PROJECT_ROOT)/flow/top/clock_tree.tcl
 # Clock gates whose registers span more than this (half perimeter, um) are copied per group
 export TOP_GATE_SPAN ?= 60
 export POST_CTS_TCL = $(PROJECT_ROOT)/flow/top/clock_balance.tcl
+# Gated branches balanced again at the tree stage's end on a trial global route (clock_grt_balance.tcl)
+export TOP_TREE_GRT_BALANCE ?= 0
 
 # GDS
 # The kit has no layout of the SRAM, so its cells stay empty in the merged GDS.
@@ -146,8 +148,6 @@ export TOP_GRT_SLEW_MARGIN ?= 0
 # Vertical layers that global route gets no capacity on in the channel between the tile
 # columns (global_route_pre.tcl); top runs 40 and 41 closed M3 and M5
 export TOP_CHANNEL_CLOSED_LAYERS ?= M3
-# Clock fixes of the ECO on global route's parasitics, ahead of timing repair (global_route_pre.tcl)
-export TOP_GRT_CLOCK_REBALANCE ?= 0
 
 # Timing ECO on the routed database (flow/top/eco.tcl), ahead of filler placement
 # Repair on the extracted wires, legalize what repair added or resized, route again. Off by

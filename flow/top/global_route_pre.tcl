@@ -139,53 +139,9 @@ utl::info FLW 932 "Vertical channel: [join $::env(TOP_CHANNEL_CLOSED_LAYERS) { a
 # repair, once the global routes are estimated, so that repair works to the pin and mean that
 # these parasitics give. Reading them again replaces each port's delay and its reference pin
 # (one input delay per port and edge stays, as a trial on run 37's tree stage showed).
-#
-# Clock branches balanced on global route's parasitics
-# The tree stage balances the gated branches on placement parasitics. Global route then takes
-# some tree nets far round the congested columns beside the SRAMs: in top run 41,
-# clknet_2_1_0_clk, 92 um between its pins, went 261 um round the west SRAMs, and the result
-# gate's branch, balanced at the tree stage, reached its registers at 581 ps against a port
-# register mean of 443 ps (port skew 102 ps at sign-off, limit 46.85 ps); the issue gate's
-# branch came 45 ps late, and the issue ports' hold missed by 18 ps. With
-# TOP_GRT_CLOCK_REBALANCE at 1, the clock fixes of the routed-database ECO (eco_clock.tcl) run
-# here first, on global route's parasitics and ahead of timing repair: delay buffers move
-# ahead of clock gates whose enable misses setup, and late gated branches lose delay buffers
-# and early ones gain them against the tiles' register mean. The changed nets are legalized
-# and routed again before the constraints are read. (The ECO's other two clock fixes, buffers
-# on the clock pins of early registers and early port registers, insert their buffers
-# through the resizer, which stops here on the parasitics of the nets that the first two
-# removed, EST-0104, even after those nets were routed and estimated again. In the trial
-# that stopped so, on run 41's tree, the early registers' step had found none.)
-# The target is the tiles' register mean estimated as the tree stage does it, on placement
-# parasitics with the array branch's own wire RC: global route takes the array branch at
-# default width, while its routed wires follow the wide guides drawn after this stage's
-# repair (clock_guides.tcl). In top run 41 that estimate gave 433.0 ps and the routed tiles
-# 420.0 ps (pin arrival plus the tile tree's 215.8 ps).
-proc ::grt_clock_rebalance {} {
-  source $::env(PROJECT_ROOT)/flow/top/eco_clock.tcl
-  set_wire_rc -clock -resistance [lindex $::env(TOP_ARRAY_WIRE_RC) 0] \
-    -capacitance [lindex $::env(TOP_ARRAY_WIRE_RC) 1]
-  estimate_parasitics -placement
-  set target [::eco_tile_register_mean]
-  set_wire_rc -clock -resistance [lindex $::env(TOP_CLOCK_WIRE_RC) 0] \
-    -capacitance [lindex $::env(TOP_CLOCK_WIRE_RC) 1]
-  estimate_parasitics -global_routing
-  utl::info FLW 912 [format "Clock rebalance at global route: the tiles' register mean %.1f ps (tree stage's estimate), on these parasitics %.1f ps" \
-    $target [::eco_tile_register_mean]]
-  global_route -start_incremental
-  ::eco_gate_enable_setup $::env(ECO_SETUP_SLACK_MARGIN)
-  ::eco_branch_rebalance $::env(ECO_BRANCH_TOLERANCE_PS) 25 BUFx4_ASAP7_75t_L $target
-  detailed_placement
-  global_route -end_incremental
-  estimate_parasitics -global_routing
-}
-
 if {[info commands stock_repair_timing_helper] eq ""} {
   rename repair_timing_helper stock_repair_timing_helper
   proc repair_timing_helper {args} {
-    if {$::env(TOP_GRT_CLOCK_REBALANCE)} {
-      ::grt_clock_rebalance
-    }
     set ::clock_tree_built 1
     array unset ::clock_arrival::chosen
     read_sdc $::env(PROJECT_SDC_FILE)
