@@ -624,16 +624,22 @@ west strip, where repair can buffer both; the held fields have 1.5 periods
 placer diverge, as it had for the decode registers.
 
 The channel between the tile columns is 4.1 um wide and holds no cells. Global
-route gives its vertical layers M3 and M5 no capacity over the tile rows
-(``flow/top/global_route_pre.tcl``), so that a wire that runs up the channel
-takes M7, with about a third of M3's resistance per um, or goes round by the
-west strip, where repair can buffer it. In top run 37 the global router took
-the held fields up the channel on M3, 230 um between repeaters at its two
-ends, and they came out at 0.9 ns of slew at SS. The tiles' pins in the
-channel are on M4 and cross it horizontally. In top run 40 (commit 41f3546) 45 nets took M7 there, but
-the slew misses at SS did not fall (96 pins against run 37's 82), and the
-detailed route left one M6 short at the channel's east edge, against a tile;
-neither was traced yet.
+route gives its vertical layer M3 no capacity over the tile rows
+(``flow/top/global_route_pre.tcl``, ``TOP_CHANNEL_CLOSED_LAYERS``), so that a
+wire that runs up the channel takes M5 or M7, with less resistance per um than
+M3 (about a third on M7), or goes round by the west strip, where repair can
+buffer it. In top run 37 the global router took the held fields up the channel
+on M3, 230 um between repeaters at its two ends, and they came out at 0.9 ns
+of slew at SS. The tiles' pins in the channel are on M4 and cross it
+horizontally. Top runs 40 and 41 closed M5 as well: every net with a pin in
+the channel then climbed from M4 to M7 through an M6 landing inside the
+channel, and the detailed route left one and three M6 shorts against a
+column-1 tile's west edge. With M5 open again, top run 43 routed with no
+violation and global route's first overflow fell from 217 to 65
+(runs/top_r43_r44.rst); its slew misses stayed at 53 pins, 23 of them at the
+far ends of nets that cross the tile array from the south strip to the north
+strip, and most of the rest on long or detoured nets in the west strip and the
+south-west corner.
 
 SRAM placement
 ~~~~~~~~~~~~~~

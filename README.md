@@ -46,7 +46,7 @@ held fields have 1.5 core periods, whose premises `make check-crossing-held`
 asserts in every bench test. The tree stage puts buffers among far register
 clock pins and feeds the ungated tree's late leaves from the root tree; global
 route picks the ports' reference pin again on its own parasitics before
-repair, and closes M3 and M5 in the channel between the tile columns. The
+repair, and closes M3 in the channel between the tile columns. The
 latest build is one `make signoff` on a clean checkout of commit 41f3546
 ([runs/make_signoff_4.rst](runs/make_signoff_4.rst), tile run 7 and top run
 40). The tile signs off again. The top gives SIGNOFF FAIL: routing fails on
@@ -78,9 +78,21 @@ route cleanup round. Its subset sign-off: slew pins 96 -> 50, clock slew
 kind at the channel, setup -21.5 ps, hold -23.1 ps at FF at the issue entry,
 port skew failing again (102.1 ps) and hold buffers at 9.72%. It is not
 adopted: the collector margin is taken out again and the route cleanup is off
-(`ROUTE_CLEANUP_ROUNDS=0`); the flow on `main` since then has not been run.
+(`ROUTE_CLEANUP_ROUNDS=0`).
 The M6 shorts all lie on nets with pins in the channel whose M3 and M5 global
-route closes.
+route closed. Top run 43 ([runs/top_r43_r44.rst](runs/top_r43_r44.rst),
+main's flow from commit ccf14bf on, started from run 41's tree stage) opens M5
+there again: its detailed route ends with 0 violations and global route's
+overflow falls from 217 to 65. Its subset sign-off (not recorded): setup
+-22.9 ps at a result SRAM's input, hold +5.7 ps at SS but -55.5 ps at FF on
+203 collector registers (the class without its margin), port skew 129.7 ps,
+clock slew 71.9 ps on 8 pins, 53 slew pins, hold buffers 9.30%, and the own
+clock-tree check at 211.1 ps of skew and 609.8 ps of insertion. The result
+port's registers are late because the route stage takes one tree net round
+the south-west SRAMs. The flow can balance the gated branches again on a trial
+global route at the tree stage's end (`TOP_TREE_GRT_BALANCE=1`, off by
+default), which top run 44 tries and which was judged at global route only.
+The signoff/pending rows now carry run 43's figures.
 
 The array's clock branch is an H of row drivers held on M6 and M7 by the flow's
 own route guides, and clock gates whose registers spread over more than 60 um
