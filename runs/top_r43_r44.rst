@@ -173,8 +173,15 @@ What run 43 shows:
   overflow from 217 to 65. This is main's default from commit ccf14bf on.
 - Without the 30 ps flow margin the collector's hold class is back, worse than in run 40
   (-55.5 ps at FF on 203 endpoints, against -23.0 ps on 134), and hold buffers still
-  stand at 9.30%: the margin was not what took them over 8%. Which classes took the
-  buffers was not read.
+  stand at 9.30%: the margin was not what took them over 8%. Counted on run 43's
+  ``6_final.odb`` by the cell that drives each chain of hold buffers (a script of its own
+  in the flow's ``run`` target, not committed), of the 5,484: 921 start at the issue ports
+  (``issue_row_data`` 562, ``issue_col_data`` 287, ``issue_op`` 72) and 429 more at their
+  input buffers, 477 at the issue entry's own registers (its scan hops: 474 end at an
+  ``issue_entry`` scan input), 473 at ``u_op_queue.buffer_data``, 457 at tile
+  ``u_tile_r3_c0`` (into the collector's ``west_q``), 398 at ``u_result_queue.next_data``,
+  262 at ``u_result_queue.buffer_data``, and 1,490 at other logic cells. The issue entry's
+  15 ps flow margin and its scan order are thus the largest single share.
 - Of the 53 slew pins, 23 are at the far ends of nets that cross the tile array from the
   south strip to the north strip (read from run 43's routed DEF); most of the rest are long
   or detoured nets in the west strip and the south-west corner, as in run 41.
