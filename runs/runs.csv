@@ -78,3 +78,4 @@ tile_r8,tile,signoff,0.0168,,0.0007,0,0,3150.3,"tile rebuilt on a new build mach
 top_r41,top,signoff,-0.0215,,-0.0231,217,3,4319.4,"commit a285f69 from synthesis, routed at 14 threads (runs/top_r41_r42.rst): --only routing slack electrical clocks, not recorded; 3 M6 shorts at column-1 tile edges (route cleanup made 6, then 3 read by sign-off); setup -21.5 ps; hold -18.3 SS -23.1 FF (issue entry); slew pins 50; clock slew 62.1 ps 7 pins; port skew 102.1 ps (fails); hold buffers 9.72% (fails); skew 187.7 insertion 584.6 ps; not adopted"
 top_r42,top,grt,,,,217,,,"run 41's tree with TOP_GRT_SLEW_MARGIN=30 (runs/top_r41_r42.rst): grt repair found 241 slew misses and added 404 buffers on 230 nets (run 41: 90, 148); stopped in its hold pass"
 top_r43,top,signoff,-0.0229,-0.3211,-0.0555,65,0,4308.1,"run 41's tree (its 4_cts.sdc without the collector margin lines) with commit ccf14bf's route stage: channel closes M3 only; 8 threads (runs/top_r43_r44.rst): --only routing slack electrical clocks, not recorded; 0 routing violations (M6 shorts gone); setup -22.9 ps; hold +5.7 SS -27.0 TT -55.5 FF (collector); port skew 129.7 ps; clock slew 71.9 ps 8 pins; 53 slew pins; hold buffers 9.30%; skew 211.1 insertion 609.8 ps"
+top_r44,top,grt,0.0008,,-0.0840,67,,,"run 41's tree after the gated branches' rebalance on a trial global route (clock_grt_balance.tcl: 12 delay buffers ahead of 8 gates, 140 out of 126 late branches), then main's route stage, 6 threads (runs/top_r43_r44.rst): setup +0.8 ps after repair; hold pass 8,187 s, stopped at -84.0 ps on an op-queue scan input (run 43: -6.9 ps); detailed route stopped as it began; not adopted"

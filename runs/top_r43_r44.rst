@@ -87,7 +87,7 @@ Global route
 
 Figures from the route stage's log (run 41's from its record, runs/top_r41_r42.rst). Setup
 and hold are the repair tables' closing lines on global route's parasitics, with the flow's
-constraints and margins; run 44's column is filled in below as far as it ran.
+constraints and margins.
 
 ============================================== ==================== ==================== ====================
 Figure                                         Top run 41           Top run 43           Top run 44
@@ -98,11 +98,13 @@ Slew misses found by repair, buffers           90, 148              106, 173    
 Setup endpoints found; after repair            488; -1.4 ps         265; -5.6 ps         469; +0.8 ps
                                                (issue gate enable)  (a result SRAM's
                                                                     ``wd_in[144]``)
-Hold endpoints found; after repair             2,748; +10.0 ps      2,523; -6.9 ps       2,785; see below
+Hold endpoints found; after repair             2,748; +10.0 ps      2,523; -6.9 ps       2,785; -84.0 ps
                                                (30 ps collector     (collector
-                                               margin)              ``west_q[8]``,
-                                                                    RSZ-0064)
-Hold repair time                               8,592 s              7,545 s              see below     
+                                               margin)              ``west_q[8]``,       (``u_op_queue.
+                                                                    RSZ-0064)            next_data[105]``'s
+                                                                                         scan input,
+                                                                                         RSZ-0064)
+Hold repair time                               8,592 s              7,545 s              8,187 s
 ============================================== ==================== ==================== ====================
 
 Reopening M5 in the channel took the first route's overflow from 217 to 65. The hold pass
@@ -194,9 +196,12 @@ Run 44 at global route
 
 Run 44's trial-route balance (above) raised the issue gate copies' enable slack and took
 140 delay buffers out of the late gated branches. At the route stage's first estimate it
-then found 469 setup endpoints (run 43: 265) and 2,785 hold endpoints (2,523), and its setup
-pass ended at +0.8 ps, every endpoint met (run 43: -5.6 ps). Its hold pass had run about
-90 min when this record was written, with its worst endpoint at -118.9 ps
-(``u_op_queue.next_data[105]``'s scan input) for over an hour and TNS at -6.3 ns; its
-detailed route cannot end within this session, so run 44 is judged at global route only,
-and its clock arrivals on routed wires are not known. The balance stays off by default.
+then found 469 setup endpoints (run 43: 265) and 2,785 hold endpoints (2,523). Its setup
+pass ended at +0.8 ps with every endpoint met (run 43: -5.6 ps). Its hold pass took 8,187 s
+and stopped short (RSZ-0064) at -84.0 ps, TNS -0.86 ns, on ``u_op_queue.next_data[105]``'s
+scan input, a shift hop that stood at -118.9 ps for most of the pass; run 43 ended at
+-6.9 ps. The route stage took 2 h 32 min. Its detailed route was stopped as it began,
+since it could not end within this session, so run 44 is judged at global route only and
+its clock arrivals on routed wires are not known. Against run 43 it trades a met setup for
+a hold miss that repair cannot fix, so it is not adopted and the balance stays off by
+default. Why the earlier branches leave that scan hop unrepairable was not read.

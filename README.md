@@ -91,7 +91,9 @@ clock-tree check at 211.1 ps of skew and 609.8 ps of insertion. The result
 port's registers are late because the route stage takes one tree net round
 the south-west SRAMs. The flow can balance the gated branches again on a trial
 global route at the tree stage's end (`TOP_TREE_GRT_BALANCE=1`, off by
-default), which top run 44 tries and which was judged at global route only.
+default); top run 44 tried it to global route only, where its hold repair
+stopped at -84.0 ps on an op-queue scan hop (run 43: -6.9 ps), so it is not
+adopted.
 The signoff/pending rows now carry run 43's figures.
 
 The array's clock branch is an H of row drivers held on M6 and M7 by the flow's
