@@ -63,7 +63,7 @@ the tiles' register mean, early ones gaining them) were run on global route's pa
 1. Inside the route stage, ahead of its timing repair, with the database edited directly:
    the stage's ``repair_timing`` then stopped at once with ``EST-0104 inconsistent
    parasitics state`` (and earlier, with the ECO's buffer insertion for early registers
-   after the edits, the same error inside ``insert_buffer``). Run 44's first two starts
+   after the edits, the same error inside ``insert_buffer``). Two of run 44's starts
    ended so, 14 and 16 min in.
 2. Inside the route stage through the resizer (``remove_buffers`` and ``insert_buffer``), in a
    trial on run 41's tree: the gate-enable step went through, and the branch step's
