@@ -148,6 +148,9 @@ export TOP_GRT_SLEW_MARGIN ?= 0
 # Vertical layers that global route gets no capacity on in the channel between the tile
 # columns (global_route_pre.tcl); top runs 40 and 41 closed M3 and M5
 export TOP_CHANNEL_CLOSED_LAYERS ?= M3
+# Layers of the clock tree's nets at global route (global_route_pre.tcl); empty for the stock M4
+# and up, which took two branch nets 180 and 91 um round the south-west SRAMs in runs 41 and 43
+export TOP_CLOCK_TRUNK_LAYERS ?= M5-M7
 
 # Timing ECO on the routed database (flow/top/eco.tcl), ahead of filler placement
 # Repair on the extracted wires, legalize what repair added or resized, route again. Off by

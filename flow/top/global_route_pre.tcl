@@ -13,6 +13,27 @@ foreach net [[ord::get_db_block] getNets] {
 }
 utl::info FLW 952 "Cleared the non-default rule of $cleared nets."
 
+# Clock tree trunk on M5 to M7
+# The global router took clock nets round obstacles: in top runs 41 and 43, clknet_2_1_0_clk
+# (the branch to the result registers and the collector's west gate) was routed 271 um for a
+# 91 um span, north and then down the die's west edge round the south-west SRAMs, since the
+# west strip beside them is crowded on M2 to M4; clknet_leaf_0_clk (to the write pointers'
+# branch) was routed 181 um for 91. The first global route of run 41's tree stage already
+# takes both (route guides of 299 and 202 um). Those two hops made the collector's clock
+# 130 ps late at FF (hold -55.5 ps there), the result ports' registers late (port skew
+# 129.7 ps) and the write pointers late (setup -22.9 ps into a result SRAM). With the
+# clock nets held to M5-M7, which the tree was built for (TOP_CLOCK_WIRE_RC is M5's), the
+# same first route took them straight (guides of 152 and 107 um); the overflow rose from 65
+# to 138, 71 of them on M6, and two op-queue branch nets in the north strip grew by 31 and
+# 87 um. The usage of each layer moved by under 1.5%, so the leaf nets into the registers
+# kept their layers. M6-M7 kept both detours (overflow 184).
+# Empty leaves the clock nets on the stock layers.
+if {[info exists ::env(TOP_CLOCK_TRUNK_LAYERS)] && $::env(TOP_CLOCK_TRUNK_LAYERS) ne ""} {
+  set_routing_layers -signal $::env(MIN_ROUTING_LAYER)-$::env(MAX_ROUTING_LAYER) \
+    -clock $::env(TOP_CLOCK_TRUNK_LAYERS)
+  utl::info FLW 956 "Global route: clock nets held to $::env(TOP_CLOCK_TRUNK_LAYERS)."
+}
+
 # Overflow allowed in the incremental rounds too
 # The stock stage passes its arguments only to the first global_route; the incremental calls
 # after repair would stop on the same overflow (GRT-0116).
