@@ -116,8 +116,13 @@ thread, analysis only) put ``result_data[20]``'s clock at 486.0 ps against a por
 mean of 474.0 ps (no port register over 46.85 ps), and the same on run 41's put it at
 496.8 ps; yet the stage's own route guide of run 43 takes ``clknet_2_1_0_clk`` round the
 south-west SRAMs again (guide box x 0.6 to 67.8 um, y 1.7 to 103.2 um), and its routed net
-is 271 um long. So the detour comes from the stage's incremental rounds after repair, not
-from a first route, and a trial route ahead of the stage need not see it.
+is 271 um long. The conclusion first drawn here, that the detour comes from the stage's
+incremental rounds and not from a first route, was wrong: a later trial (the stage's first
+``global_route`` alone on run 41's ``4_cts.odb``, main's layer adjustments, four threads,
+analysis only) gave ``clknet_2_1_0_clk`` route guides of 299 um and ``clknet_leaf_0_clk``
+of 202 um (the longer sides of the guide boxes on routing layers, summed), so the first route takes both detours, and a fresh route of the repaired
+database did not. With the clock nets held to M5-M7 the same first route gave 152 and
+107 um. Top run 45 is the route stage with that setting, recorded on its own.
 
 Detailed route and sign-off of run 43
 -------------------------------------
