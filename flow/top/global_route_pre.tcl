@@ -150,6 +150,16 @@ foreach west $tiles {
 }
 utl::info FLW 932 "Vertical channel: [join $::env(TOP_CHANNEL_CLOSED_LAYERS) { and }] closed beside $channels tile pairs."
 
+# Delay cells for hold repair (TOP_HOLD_DELAY_CELLS)
+# The platform bars every cell named *xp*, and with it the kit's delay cells HB1xp67 to
+# HB4xp67, so hold repair strings BUFx2 cells: top run 43 ended with 5,484 of them, 9.30% of
+# the top's cell area against a limit under 8%. HB4xp67 (RVT) gives 35.2 ps at FF for
+# 0.102 um2 where BUFx2 gives 14.4 ps for 0.073 um2 (the fast library's first table entry),
+# 1.75 times the delay for the area. The cells named are released for the hold pass alone
+# and barred again after it, so that setup repair and the later stages keep the stock list.
+# Empty keeps hold repair on the stock buffers. The wrapper of repair_timing_helper below
+# does both.
+
 # Port budgets counted again on global route's parasitics
 # The ports' budgets count from the register clock pin nearest the mean clock arrival
 # (at_mean_arrival in the project constraints). The tree stage picks that pin on placement
@@ -169,6 +179,17 @@ if {[info commands stock_repair_timing_helper] eq ""} {
     foreach key [lsort [array names ::clock_arrival::chosen]] {
       lassign [split $key ,] clock pin
       utl::info FLW 953 "Port budgets of $clock counted from $pin on global route's parasitics."
+    }
+    if {[info exists ::env(TOP_HOLD_DELAY_CELLS)] && $::env(TOP_HOLD_DELAY_CELLS) ne ""
+        && "-setup" ni $args && "-hold" ni $args} {
+      # setup first, then hold, as one call without either flag runs them
+      stock_repair_timing_helper -setup {*}$args
+      set cells [get_lib_cells $::env(TOP_HOLD_DELAY_CELLS)]
+      unset_dont_use $cells
+      utl::info FLW 957 "Hold repair may use the delay cells $::env(TOP_HOLD_DELAY_CELLS) ([llength $cells] library cells)."
+      stock_repair_timing_helper -hold {*}$args
+      set_dont_use $cells
+      return
     }
     stock_repair_timing_helper {*}$args
   }
