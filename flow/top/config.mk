@@ -151,8 +151,10 @@ export TOP_CHANNEL_CLOSED_LAYERS ?= M3
 # Layers of the clock tree's nets at global route (global_route_pre.tcl); empty for the stock M4
 # and up, which took two branch nets 180 and 91 um round the south-west SRAMs in runs 41 and 43
 export TOP_CLOCK_TRUNK_LAYERS ?= M5-M7
-# Delay cells that global route's hold repair may use (global_route_pre.tcl); empty for the stock buffers
-export TOP_HOLD_DELAY_CELLS ?= HB*xp67_ASAP7_75t_R
+# Delay cells that global route's hold repair may use (global_route_pre.tcl); empty for the stock
+# buffers. Off: with HB*xp67_ASAP7_75t_R, top run 46 took hold buffers from 7.09% to 5.55% of
+# cell area, but setup at SS from -14.6 to -27.3 ps (57 endpoints, op queue into next_data)
+export TOP_HOLD_DELAY_CELLS ?=
 
 # Timing ECO on the routed database (flow/top/eco.tcl), ahead of filler placement
 # Repair on the extracted wires, legalize what repair added or resized, route again. Off by
