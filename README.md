@@ -19,7 +19,7 @@ tile run 6 and top run 34. The tile signs off: SIGNOFF PASS, and `signoff run
 --release` passes. The top does not: its sign-off gives SIGNOFF FAIL, with
 DRC, LVS, routing, IR drop (2.15%), power, equivalence and the gate
 simulation passing, and four groups open, each a row of the release's
-`signoff/pending` (at tag `v1.0`; on `main` the rows now describe top run 40):
+`signoff/pending` (at tag `v1.0`; on `main` the rows now describe top run 45):
 
 - slack: setup -21.4 ps at SS on 29 endpoints (the result queue's write
   pointer into an SRAM's write data) and hold -12.7 ps at FF on 101 endpoints
@@ -94,7 +94,25 @@ global route at the tree stage's end (`TOP_TREE_GRT_BALANCE=1`, off by
 default); top run 44 tried it to global route only, where its hold repair
 stopped at -84.0 ps on an op-queue scan hop (run 43: -6.9 ps), so it is not
 adopted.
-The signoff/pending rows now carry run 43's figures.
+That detour is the global router's own, in its first route as well: from
+commit 7a66e35 on, global route holds the clock tree's nets to M5-M7
+(`TOP_CLOCK_TRUNK_LAYERS`), and both detoured nets route straight. The latest
+build is one `make signoff` on main's build folder at that commit
+([runs/make_signoff_5.rst](runs/make_signoff_5.rst), tile run 8, top run 45;
+not a fresh clone): 14 passed, 5 failed. The tile signs off. The top gives
+SIGNOFF FAIL (record, as any unrecorded build) with routing, DRC, LVS, IR drop
+and power passing, port skew passing again (43.9 ps), and slack (setup -14.6
+ps at SS on 6 endpoints at a result SRAM's write data; hold -14.3 ps at FF on
+108 endpoints at the issue ports), clocks (clock slew 86.0 ps at TT on 8 pins)
+and electrical (56 slew pins) open. The collector's FF hold class is gone,
+hold buffers are 7.09% (under 8%), and the own clock-tree check reads 122.5 ps
+of skew and 516.3 ps of insertion (inside 595). Still failing: clock skew,
+neighbouring tiles (41.4 ps), flat timing at both corners and the array
+branch's layers. Top run 46 let global route's hold repair use the kit's HB
+delay cells (`TOP_HOLD_DELAY_CELLS`): hold buffers fell to 5.55% but setup to
+-27.3 ps, so the option is off by default
+([runs/top_r45_r46.rst](runs/top_r45_r46.rst)). The signoff/pending rows carry
+run 45's figures.
 
 The array's clock branch is an H of row drivers held on M6 and M7 by the flow's
 own route guides, and clock gates whose registers spread over more than 60 um
