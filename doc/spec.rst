@@ -801,6 +801,16 @@ latest top register came at 534.7 ps, every port register was inside
 sign-off's port-skew bar (39.7 ps against 46.85 ps), and 10 register clock
 pins were over the clock slew limit at TT (86.8 ps), against run 37's 28.
 
+At global route the tree's nets are held to M5-M7 (``TOP_CLOCK_TRUNK_LAYERS``),
+the layer whose wire the tree was built for. With the stock layers the global
+router took two of them round the south-west SRAMs, 271 and 181 um of wire for
+spans of 91 um (top runs 41 and 43), which made the result port registers and
+the collector's west registers 130 ps late at FF. With M5-M7, top run 45
+(``make signoff`` at commit 7a66e35, routed and extracted) has every port
+register inside sign-off's port-skew bar (43.9 ps), 122.5 ps of skew and
+516.3 ps of insertion over all registers at SS, and no hold miss at the
+collector.
+
 Before top run 27 the array was driven from one BUFx12 per tile at the west end
 of its channel, with BUFx2 delay cells ahead of the early ones, set again on
 global route's parasitics (``flow/top/tile_rebalance.tcl``, still selected by
