@@ -189,8 +189,8 @@ their fixes are part of :doc:`interface`. The fixes are written into
        reset, and are copied to the core after each change and after either
        reset ends. ``issue_ready`` stays low after a core reset until the copy
        has landed. Counters are cleared by a core reset and kept through a ring
-       reset. A write that lands within two ``ring_clk`` cycles of the core's
-       release races it, and the interface says so.
+       reset. A write that lands shortly before the core's release races it,
+       and the interface gives the bound.
      - Bench runs ``ring`` (throttle across a core reset, two quick writes)
        and ``ring_reset`` (core released while the ring is in reset).
 
@@ -334,8 +334,7 @@ These cases were worked through the plan and found to hold:
   exactly one stall cycle.
 - The even and odd queue banks with a write buffer, at every occupancy. One
   entry turned out to be enough, because it empties and refills on one edge.
-- The 12-cycle slice read path. The bench measures 12 cycles, the result
-  register's skid slot having replaced the plan's one-cycle bypass.
+- The 12-cycle slice read path, which the bench measures at 12 cycles.
 - The accumulate loop (about 490 ps at SS) and the dot-product stage (about
   860 ps with uncertainty and OCV), which is the tile's critical stage.
 - The port budgets.

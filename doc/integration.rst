@@ -279,7 +279,7 @@ Ports                                 Budget in and out  Clock        Shift mode
 ``result_valid``, ``result_data``
 ``ring_in``, ``ring_out``             5 ns               ``ring_clk`` the same
 ``scan_en``, ``scan_in[9:0]``,        half the period,   ``clk``      5 ns
-``scan_out[9:0]``                     468.5 ps
+``scan_out[9:0]``                     468 ps
 ``scan_in[10]``, ``scan_out[10]``     5 ns               ``ring_clk`` 5 ns
 ``rst_n``                             asynchronous, at   ``clk``      the same
                                       most 937 ps to its
@@ -322,8 +322,10 @@ running (:doc:`interface`, "Clocks and resets").
 
 ``ring_rst_n`` alone (ring reset)
    Holds ``ring_out`` idle (all zeros) from the first ``ring_clk`` edge after it falls
-   and ignores ``ring_in``, returns the ring-domain registers to their reset values,
-   and cancels an access waiting on the core. Core traffic runs on, and the
+   and ignores ``ring_in`` from the second, returns the ring-domain registers to
+   their reset values, and cancels an access waiting on the core. A request sampled
+   at the first edge gets no response and is handled like a cancelled access, which
+   the core may still carry out. Core traffic runs on, and the
    counters, ``STATUS`` and ``ERROR`` are kept. The endpoint leaves reset on the third
    ``ring_clk`` edge after ``ring_rst_n`` rises, and the core receives the reset
    values of the power controls within eight ``ring_clk`` cycles after it.

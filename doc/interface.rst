@@ -57,26 +57,28 @@ Ring reset
 ~~~~~~~~~~
 
 ``ring_rst_n`` is synchronized into ``ring_clk`` the same way, with its own port
-gate. From the first ``ring_clk`` edge after ``ring_rst_n`` falls until the
-endpoint leaves reset, ``ring_out`` is held idle (all zeros) and ``ring_in`` is
-ignored. As with the core, ``ring_out`` is unknown at power-up until
-``ring_clk`` has run for two edges with ``ring_rst_n`` low. The endpoint leaves
-reset on the third ``ring_clk`` edge after
-``ring_rst_n`` rises (two synchronizer stages and the port gate), so the first
-flit that it acts on is the one sampled at the fourth edge. A ring reset alone
-returns the ring-domain registers to their reset values, cancels an access that
-is waiting on the core, and leaves core traffic running. The core receives the
-reset values of the power controls within eight ``ring_clk`` cycles after
-``ring_rst_n`` rises. A core access cancelled by a ring reset may still be
-carried out by the core, which is harmless because every core register write
-is idempotent.
+gate. Until the endpoint leaves reset, ``ring_out`` is held idle (all zeros)
+from the first ``ring_clk`` edge after ``ring_rst_n`` falls and ``ring_in`` is
+ignored from the second. A request sampled at the first edge gets no response
+and is handled like an access cancelled by the reset. As with the core,
+``ring_out`` is unknown at power-up until ``ring_clk`` has run for two edges
+with ``ring_rst_n`` low. The endpoint leaves reset on the third ``ring_clk``
+edge after ``ring_rst_n`` rises (two synchronizer stages and the port gate), so
+the first flit that it acts on is the one sampled at the fourth edge. A ring
+reset alone returns the ring-domain registers to their reset values, cancels an
+access that is waiting on the core, and leaves core traffic running. The core
+receives the reset values of the power controls within eight ``ring_clk`` cycles
+after ``ring_rst_n`` rises. A core access cancelled by a ring reset may still be
+carried out by the core, which is harmless because every core register write is
+idempotent.
 
 Issue port
 ----------
 
 The issue port is on the west edge and uses ``clk``. An op is accepted on a
 rising edge of ``clk`` at which ``issue_valid`` and ``issue_ready`` are both high.
-``issue_ready`` does not depend on ``issue_valid`` in the same cycle.
+``issue_ready`` does not depend on ``issue_valid`` in the same cycle. An op that
+has not been accepted may be changed or withdrawn.
 
 =================== ============ ==============================================
 Port                Direction    Description
@@ -144,7 +146,8 @@ rising edge at which ``result_valid`` and ``result_ready`` are both high. Slices
 come back in the order in which their reads were accepted, one for each op with
 ``kind[3]`` set. ``result_valid`` does not depend on ``result_ready``, and
 ``result_data`` holds still while ``result_valid`` is high and the slice has not
-been taken.
+been taken. ``result_valid``, once high, stays high until the slice is taken,
+except in a core reset.
 
 ================= ============ ============================================
 Port              Direction    Description
@@ -178,8 +181,10 @@ Operand queue full (128 ops waiting)       ``issue_ready`` low
 Result queue full                          Reads wait at the queue head, other ops wait
                                            behind them in order, and ``EVT_STALLS``
                                            counts the cycles
-Reserved op                                Dropped in order, counted and flagged
-``READ_V`` or reserved read                A zero slice in its place in the result stream
+Reserved op                                Dropped in order in one dispatch slot,
+                                           counted and flagged
+``READ_V`` or reserved read                A zero slice in its place in the result
+                                           stream, never held by the scoreboard
 ========================================== ==============================================
 
 The operand queue holds at most 128 ops between acceptance and dispatch. The
@@ -227,14 +232,19 @@ with ``hops`` less one. A request with ``hops`` of 0 is for this station:
 - A ring-domain register, or an unmapped address, is answered in the same slot:
   ``response`` is set, ``data`` is the read value (a write returns the data
   written), and ``error`` is set for an unmapped address with ``data`` 0.
-- A core-domain register, with the core out of reset and no access waiting, is
+- A core-domain register, with ``core_in_reset`` clear and no access waiting, is
   taken off the ring (the slot leaves idle) and passed to the core by a request
   and acknowledge handshake. The response goes out later in the first idle
-  input slot, with ``hops`` 0.
-- A core-domain register while the core is in reset is answered in the same slot
-  with ``data`` 0 and ``error`` set, so no access waits on a domain in reset.
-- Any request while an earlier core-domain access is still waiting is answered in
-  the same slot with ``data`` 0 and ``error`` set.
+  input slot, with ``hops`` 0, and carries the read value, or for a write the
+  data written.
+- A core-domain register while ``core_in_reset`` is set is answered in the same
+  slot with ``data`` 0 and ``error`` set, so no access waits on a domain in
+  reset. Note that ``core_in_reset`` stays set for up to about three
+  ``ring_clk`` cycles after ``rst_n`` rises.
+- Any request for this station, ring-domain registers included, while an earlier
+  core-domain access is waiting (until its response has gone out, also while a
+  busy ring holds it) is answered in the same slot with ``data`` 0 and ``error``
+  set. A refused ``POWER_CTRL`` write is not carried out.
 - A core-domain access that is waiting when a core reset begins is answered
   with ``data`` 0 and ``error`` set once the endpoint sees ``core_in_reset``, or
   normally if the core answered first. A write that was waiting may or may not
@@ -260,12 +270,17 @@ Address Name                 Domain Access Contents
 0x12    ``EVT_OPS``          core   RW     Ops accepted at the issue port
 0x13    ``EVT_MOPA``         core   RW     ``MOPA`` ops dispatched
 0x14    ``EVT_STALLS``       core   RW     Cycles with an op at the queue head that was
-                                           not dispatched
+                                           not dispatched (at ``MULTS_PER_CELL`` = 2 the
+                                           second beat of a ``MOPA`` is a dispatch)
 0x15    ``EVT_BACKPRESSURE`` core   RW     Cycles with ``result_valid`` high and
                                            ``result_ready`` low
 0x16    ``EVT_DROPPED``      core   RW     Reserved ops dropped
 other   --                   --     --     Error response
 ======= ==================== ====== ====== ===============================================
+
+A write to a read-only register (``ID``, ``RING_STATUS``, ``STATUS``) is answered
+normally with the data written and changes nothing. Bits that the table does not
+list read 0.
 
 Counters are 32 bits and wrap. A write sets a counter to the data written. The
 counters, ``STATUS`` and ``ERROR`` are cleared by a core reset and kept through a
@@ -276,11 +291,13 @@ after a two-flop synchronizer.
 Power controls
 ~~~~~~~~~~~~~~
 
-``throttle`` limits ``MOPA`` dispatch to one every 2^``throttle`` cycles, for the
-cluster's thermal sensor. ``idle_gate_en`` lets the array's clock gate close
-once the array has been idle for 16 cycles; the gate opens again before the next
-op reaches the array, so the gate never changes a result. ``clock_gate_override``
-holds the array's clock gate open whatever ``idle_gate_en`` says.
+``throttle`` limits ``MOPA`` dispatch to one every 2^``throttle`` cycles, for
+the cluster's thermal sensor. The cycles are counted from the previous
+``MOPA``'s dispatch, so a ``MOPA`` after a longer gap is not held.
+``idle_gate_en`` lets the array's clock gate close once the array has been idle
+for 16 cycles; the gate opens again before the next op reaches the array, so the
+gate never changes a result. ``clock_gate_override`` holds the array's clock
+gate open whatever ``idle_gate_en`` says.
 
 Power controls across resets
 ~~~~~~~~~~~~~~~~~~~~~~~~~~~~
@@ -290,12 +307,19 @@ while the core is in reset. The core uses a copy that the endpoint keeps equal
 to it: a change, the end of a ring reset and the end of a core reset each start
 a transfer by request and acknowledge, with the data held still while it
 crosses. ``controls_pending`` is set from the change until the core has
-acknowledged. After a core reset the core keeps ``issue_ready`` low until the
-first transfer has landed, so a throttle set before the reset is in force for
-the first op after it. This holds for every write that lands at least two
-``ring_clk`` cycles (20 ns) before ``rst_n`` rises. A write that lands closer to
-the release races it across the clock domains, and may take effect a few
-cycles after ``issue_ready`` has risen. After a ring reset the core runs on with its old copy
+acknowledged. The core acknowledges also while it is in reset, so
+``controls_pending`` can clear during a core reset, and the core takes the
+acknowledged value as it leaves reset. After a core reset the core keeps
+``issue_ready`` low until the first transfer has landed, so a throttle set
+before the reset is in force for the first op after it. This holds for every
+write that lands at least four ``ring_clk`` cycles (40 ns) before ``rst_n``
+rises. A write that lands closer to the release races it across the clock
+domains, and may take effect a few tens of ns after ``issue_ready`` has risen.
+
+A ring reset holds ``issue_ready`` low only once the endpoint has acted on it. A
+ring reset that begins less than three ``ring_clk`` cycles before ``rst_n`` rises
+may let the core take the copy that it held before the ring reset, which the
+reset values then replace. After a ring reset the core runs on with its old copy
 until the reset values arrive.
 
 Scan

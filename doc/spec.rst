@@ -281,10 +281,10 @@ Decode and scoreboard
 
 Decode splits the op at the queue head into kind, ZA tile, slice index and
 masks, and turns it into row and column enables and the tile control word. An
-op with a reserved kind is dropped in order, counted in ``EVT_DROPPED`` and
-flagged in ``reserved_op``. Each kind with ``kind[3]`` set returns exactly one
-slice. ``READ_V`` and the reserved read kinds return a slice of zeros and set
-``unsupported_read``.
+op with a reserved kind is dropped in order in one dispatch slot, counted in
+``EVT_DROPPED`` and flagged in ``reserved_op``. Each kind with ``kind[3]`` set
+returns exactly one slice. ``READ_V`` and the reserved read kinds return a slice
+of zeros and set ``unsupported_read``, and the scoreboard never holds them.
 
 The scoreboard holds the ZA tile, row set and column set of the writes still in
 the cell pipeline, and stalls an op that would read an overlapping element too
@@ -320,8 +320,9 @@ collector's read marker take registered copies of the dispatch, so the counters
 lag by one or two cycles, which the ring cannot see. With ``MULTS_PER_CELL`` = 2 both
 beats of an outer product are recorded, so a read right after one waits until
 the second beat has landed. The ``throttle`` power control limits outer-product
-dispatch to one in 2^``throttle`` cycles, and ``EVT_STALLS`` counts each
-cycle in which an op at the head is not dispatched.
+dispatch to one in 2^``throttle`` cycles, counted from the previous outer
+product's dispatch, and ``EVT_STALLS`` counts each cycle in which an op at the
+head is not dispatched (a second beat is a dispatch).
 
 Feeders and the diagonal wavefront
 ~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
@@ -395,7 +396,8 @@ logic behind them, so they change only on rising edges of ``clk``. The control
 logic takes its synchronous reset from the port gate, one edge after the ports
 close. The tiles take it one edge later again, through their ``sync_rst_n``
 registers. ``ring_rst_n`` has its own synchronizer and port gate on
-``ring_clk``, which hold ``ring_out`` idle.
+``ring_clk``. The port gate holds ``ring_out`` idle, and the endpoint takes its
+synchronous reset from it one edge later.
 
 Array idle clock gate
 ~~~~~~~~~~~~~~~~~~~~~
@@ -444,8 +446,10 @@ Ring reset
 
 A ring reset alone returns the ring-domain registers to their reset values,
 holds ``ring_out`` idle from the first ``ring_clk`` edge after ``ring_rst_n``
-falls, ignores ``ring_in``, cancels an access that is waiting on the core, and
-leaves core traffic running. The counters, ``STATUS`` and ``ERROR`` are kept.
+falls, ignores ``ring_in`` from the second, cancels an access that is waiting on
+the core, and leaves core traffic running. A request sampled at the first edge
+gets no response and is handled like an access cancelled by the reset. The
+counters, ``STATUS`` and ``ERROR`` are kept.
 
 Power controls across resets
 ~~~~~~~~~~~~~~~~~~~~~~~~~~~~
@@ -453,10 +457,17 @@ Power controls across resets
 ``POWER_CTRL`` lives in the ring domain and accepts writes from the ring also
 while the core is in reset. A change, the end of a ring reset and the end of a
 core reset each start a transfer to the core's copy, and ``controls_pending``
-is set until the core acknowledges. ``issue_ready`` stays low until that transfer has landed, so a throttle set
-before a core reset is in force for the first op after it. After a ring reset
-the core runs on with its old copy until the reset values arrive, within 16
-``clk`` cycles of the ring leaving reset.
+is set until the core acknowledges. The core acknowledges also while it is in
+reset, so ``controls_pending`` can clear during a core reset, and the core takes
+the acknowledged value as it leaves reset. ``issue_ready`` stays low until that
+transfer has landed, so a throttle whose write lands at least four ``ring_clk``
+cycles (40 ns) before ``rst_n`` rises is in force for the first op after the
+core reset. A ring reset
+holds ``issue_ready`` low only once the endpoint has acted on it. A ring reset
+that begins less than three ``ring_clk`` cycles before ``rst_n`` rises may let
+the core take the copy that it held before the ring reset, which the reset
+values then replace. After a ring reset the core runs on with its old copy until
+the reset values arrive, within 16 ``clk`` cycles of the ring leaving reset.
 
 Note that the 16-cycle bound after a core reset is shorter than two
 ``ring_clk`` periods. A request raised by the core after its reset, answered
@@ -473,24 +484,25 @@ Pipeline and slice read latency
 A slice read must go from the issue port to the result port in at most 16
 cycles through empty queues, counted from the edge at which it is accepted to
 the edge at which its slice is taken with ``result_ready`` high. This leaves
-one register per tile hop. The planned path is 12 cycles:
+one register per tile hop. The path is 12 cycles, one for each register that
+holds the read:
 
-=============================================== ========
-Stage                                           Cycles
-=============================================== ========
-Issue register, queue head by the empty bypass  2
-Decode and scoreboard, dispatch                 1
-Column feeder, data to the array's north edge   2
-Tile rows 0 to 3, one register per hop          4
-Collector alignment and register                2
-Result queue bypass, result register            1
-Total                                           12
-=============================================== ========
+============================================================ ========
+Stage                                                        Cycles
+============================================================ ========
+Issue register                                               1
+Queue head by the empty bypass, decode and dispatch          1
+Column feeder, two registers to tile column 1                2
+Tile rows 0 to 3, one register per hop and the read register 5
+Collector's slice register                                   1
+Result queue head by the empty bypass                        1
+Result register, taken with ``result_ready`` high            1
+Total                                                        12
+============================================================ ========
 
-The table follows the half in tile column 1, which is the later one. The
-testbench's workload run measures 12 cycles on the RTL as it stands, the result
-register and its skid slot having taken the place of the plan's one-cycle
-result queue bypass and added a cycle.
+The table follows the half in tile column 1, which is the later one. The skid
+slot is empty on this path, so the result register loads straight from the
+queue head. The testbench's workload run measures 12 cycles.
 
 Floorplan
 ---------
@@ -922,10 +934,10 @@ inside the 20 ps allowed between neighbouring tiles, with little to spare.
 Each tile input therefore carries its hold margin inside the tile, as a delay
 cell on each of the 334 bus and read-chain inputs and on ``sync_rst_n`` and the
 four scan inputs. The delay comes from the tile's minimum input delay, the
-earliest launch in the neighbour (31 ps of clock-to-QN) less the skew and OCV
-between tiles::
+earliest launch in the neighbour (at least 30 ps of clock-to-QN at FF) less the
+skew and OCV between tiles::
 
-    31 - 20 - 27 = -16 ps
+    30 - 20 - 27 = -17 ps
 
 The tile's hold repair then puts the margin inside, and all eight copies carry
 it. The delay cells cost about 25 um2 a tile, under 1% of its cell area.
@@ -1154,7 +1166,7 @@ Ports            Budget     Clock     Left inside, period less budget and 28 ps
 ``result_ready`` 375 ps     ``clk``   534 ps into the result queue's pop logic
 ``result_*`` out 375 ps     ``clk``   534 ps from the result register
 ``ring_*``       5 ns       ring_clk  4.97 ns
-``scan_*``       half the   chain's   469 ps on ``clk``, 4.97 ns on ``ring_clk``
+``scan_*``       half the   chain's   441 ps on ``clk``, 4.97 ns on ``ring_clk``
                  period     clock     and in shift
 ================ ========== ========= =============================================
 
@@ -1164,9 +1176,11 @@ to the issue register must cover the flop's hold time, 8 ps and the register's
 offset from the mean clock. We expect at most one BUFx2 per issue input for
 this, 577 x 0.073 = 42 um2, about 1.3% of the top's cells.
 
-Inside the array, a tile's inputs take a minimum delay of -16 ps (see
-`Hold between tiles`_) and a maximum of half the period. Its outputs take half
-the period and a minimum of 0.
+Inside the array, a tile's inputs take a maximum delay of 330 ps and a minimum
+of -17 ps (see `Hold between tiles`_), and its outputs a maximum of 609 ps and a
+minimum of 0. A sender may take 300 ps from its clock to its pin, and the
+channel and the skew between tiles another 30 ps, which gives the 330 ps. The
+same 300 ps for the tile's own outputs leaves 937 - 28 - 300 = 609 ps outside.
 
 Exceptions
 ~~~~~~~~~~
