@@ -177,6 +177,12 @@ Row                              Figure and cause
                                  net 65% on M6, against the rule of wholly on those layers.
 ================================ ===============================================================
 
+A row keyed by a whole group (``mta_top:slack``, ``mta_top:electrical``, ``mta_top:clocks``)
+covers every item of that group, not only the misses that it names. On ``main`` the rows
+name sign-off's items instead (``mta_top:slack:setup/func/SS``, ``mta_top:slack:hold/*/FF``,
+``mta_top:clocks:slew/*/TT``, ``mta_top:electrical:slew/*`` and so on), as the README lists
+them.
+
 Known limits of the kit
 ~~~~~~~~~~~~~~~~~~~~~~~
 

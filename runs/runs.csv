@@ -81,3 +81,5 @@ top_r43,top,signoff,-0.0229,-0.3211,-0.0555,65,0,4308.1,"run 41's tree (its 4_ct
 top_r44,top,grt,0.0008,,-0.0840,67,,,"run 41's tree after the gated branches' rebalance on a trial global route (clock_grt_balance.tcl: 12 delay buffers ahead of 8 gates, 140 out of 126 late branches), then main's route stage, 6 threads (runs/top_r43_r44.rst): setup +0.8 ps after repair; hold pass 8,187 s, stopped at -84.0 ps on an op-queue scan input (run 43: -6.9 ps); detailed route stopped as it began; not adopted"
 top_r45,top,signoff,-0.0146,,-0.0143,138,0,4207,"make signoff at 7a66e35 on main's build folder, 8 threads (runs/make_signoff_5.rst, runs/top_r45_r46.rst): clock nets held to M5-M7 at global route; tree identical to run 41's; SIGNOFF FAIL (record) with slack, clocks, electrical open; setup -14.6 ps (6, result SRAM wd_in); hold -4.9 SS -10.0 TT -14.3 FF (issue ports); port skew 43.9 ps (passes); clock slew 86.0 ps 8 pins; 56 slew pins; hold buffers 7.09% (passes); skew 122.5 insertion 516.3 ps"
 top_r46,top,signoff,-0.0273,,-0.0144,138,0,,"run 41's tree, run 45's route stage with HB delay cells for hold repair (commit d907087), 8 threads (runs/top_r45_r46.rst): --only routing slack electrical clocks, not recorded; 0 routing violations; setup -27.3 ps (57, op queue next_data); hold +1.2 SS -7.3 TT -14.4 FF (collector); port skew 45.8 ps; 60 slew pins; hold buffers 5.55%; skew 123.4 insertion 517.3 ps; kept off by default"
+tile_r9,tile,signoff,0.0168,,0.0007,0,0,3150.3,"make signoff on a clean clone at 2bebeea on a new build machine, 8 threads, tile built in 26 min (runs/make_signoff_6.rst): tile run 8's figures again; SIGNOFF PASS (27 passed; lock not applicable, the clone not beside the locked limits)"
+top_r47,top,signoff,-0.0394,-0.0531,-0.0140,138,0,4208.8,"make signoff on a clean clone at 2bebeea, 8 threads, top built in 1 h 52 min (runs/make_signoff_6.rst): SIGNOFF FAIL (record) with slack, clocks, electrical open; setup -39.4 ps (4: result SRAM wd_in, two clock-gate enables); hold -11.6 SS -8.5 TT -14.0 FF in both modes (FF: collector 95 of 105); port skew 43.3 ps (passes); clock slew 83.8 ps 8 pins; slew pins 58 SS 37 TT 35 FF; hold buffers 7.13% (passes); skew 124.4 insertion 516.1 ps; neighbouring tiles 44.8 ps; pending rows keyed by sign-off's items"

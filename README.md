@@ -19,7 +19,8 @@ tile run 6 and top run 34. The tile signs off: SIGNOFF PASS, and `signoff run
 --release` passes. The top does not: its sign-off gives SIGNOFF FAIL, with
 DRC, LVS, routing, IR drop (2.15%), power, equivalence and the gate
 simulation passing, and four groups open, each a row of the release's
-`signoff/pending` (at tag `v1.0`; on `main` the rows now describe top run 45):
+`signoff/pending` (at tag `v1.0`; on `main` they now name the items that miss in top run 47,
+listed below):
 
 - slack: setup -21.4 ps at SS on 29 endpoints (the result queue's write
   pointer into an SRAM's write data) and hold -12.7 ps at FF on 101 endpoints
@@ -96,23 +97,38 @@ stopped at -84.0 ps on an op-queue scan hop (run 43: -6.9 ps), so it is not
 adopted.
 That detour is the global router's own, in its first route as well: from
 commit 7a66e35 on, global route holds the clock tree's nets to M5-M7
-(`TOP_CLOCK_TRUNK_LAYERS`), and both detoured nets route straight. The latest
-build is one `make signoff` on main's build folder at that commit
-([runs/make_signoff_5.rst](runs/make_signoff_5.rst), tile run 8, top run 45;
-not a fresh clone): 14 passed, 5 failed. The tile signs off. The top gives
-SIGNOFF FAIL (record, as any unrecorded build) with routing, DRC, LVS, IR drop
-and power passing, port skew passing again (43.9 ps), and slack (setup -14.6
-ps at SS on 6 endpoints at a result SRAM's write data; hold -14.3 ps at FF on
-108 endpoints at the issue ports), clocks (clock slew 86.0 ps at TT on 8 pins)
-and electrical (56 slew pins) open. The collector's FF hold class is gone,
-hold buffers are 7.09% (under 8%), and the own clock-tree check reads 122.5 ps
-of skew and 516.3 ps of insertion (inside 595). Still failing: clock skew,
-neighbouring tiles (41.4 ps), flat timing at both corners and the array
-branch's layers. Top run 46 let global route's hold repair use the kit's HB
-delay cells (`TOP_HOLD_DELAY_CELLS`): hold buffers fell to 5.55% but setup to
--27.3 ps, so the option is off by default
-([runs/top_r45_r46.rst](runs/top_r45_r46.rst)). The signoff/pending rows carry
-run 45's figures.
+(`TOP_CLOCK_TRUNK_LAYERS`), and both detoured nets route straight. A `make
+signoff` on main's build folder at that commit
+([runs/make_signoff_5.rst](runs/make_signoff_5.rst), tile run 8, top run 45)
+passed port skew again (43.9 ps) and hold buffers at 7.09%, with the
+collector's FF hold class gone. Top run 46 let global route's hold repair use
+the kit's HB delay cells (`TOP_HOLD_DELAY_CELLS`): hold buffers fell to 5.55%
+but setup to -27.3 ps, so the option is off by default
+([runs/top_r45_r46.rst](runs/top_r45_r46.rst)).
+
+The latest build is one `make signoff` on a clean clone of commit 2bebeea on
+a new build machine ([runs/make_signoff_6.rst](runs/make_signoff_6.rst), tile
+run 9, top run 47, 2 h 38 min): 14 passed, 5 failed. The tile signs off. The
+top gives SIGNOFF FAIL (record, as any unrecorded build) with routing, DRC,
+LVS, IR drop, power and port skew (43.3 ps) passing, hold buffers at 7.13%,
+and the own clock-tree check at 124.4 ps of skew and 516.1 ps of insertion.
+Run 47 parts from run 45 at global route's timing repair, and the collector's
+FF hold class is back. Each miss stands in [signoff/pending](signoff/pending)
+under the item that sign-off's report names, so a miss in any other item
+of those groups fails its group:
+
+| Pending row | Top run 47 |
+|---|---|
+| `mta_top:slack:setup/func/SS` | -39.4 ps on 4 endpoints: the result queue's write pointer into a result SRAM's write data (an estimate, on the SRAM's typical-only view) and two clock-gate enables |
+| `mta_top:slack:hold/*/SS` | -11.6 ps on 3 endpoints in both modes (a feeder's `enable_q` hops, one issue port) |
+| `mta_top:slack:hold/*/TT` | -8.5 ps on 13 endpoints in both modes (issue port, feeder, collector) |
+| `mta_top:slack:hold/*/FF` | -14.0 ps on 105 endpoints (107 in shift), 95 of them `u_tile_r3_c0`'s `rd_out` into the collector |
+| `mta_top:clocks:slew/*/TT` | clock slew 83.8 ps against 60 ps on 8 pins (`u_op_queue.buffer_data[449]`) |
+| `mta_top:electrical:slew/*` | 58 pins over the 320 ps slew limit at SS, 37 at TT, 35 at FF |
+| `top_clock_skew` | 124.4 ps against 100 ps |
+| `tile_to_tile_skew` | 44.8 ps against the 20 ps goal |
+| `flat_timing_slow`, `flat_timing_fast` | SS setup -39.4 ps, hold -14.6 ps; FF hold -18.9 ps |
+| `top_array_branch` | `clkarray_north_out` 85% on M7 |
 
 The array's clock branch is an H of row drivers held on M6 and M7 by the flow's
 own route guides, and clock gates whose registers spread over more than 60 um
