@@ -52,9 +52,11 @@ Top run 47 against top run 45
 Run 45 was ``make signoff`` at commit 7a66e35 in main's own build folder on the previous
 machine (runs/make_signoff_5.rst). The commits between change the flow only by the hold
 repair's delay-cell option, which is off by default. Global route's first route gives the
-same overflow (138), but the two runs part at the timing repair (run 45: setup -2.5 ps and
-hold -0.3 ps at its end, 5,538 s). Whether the machine or the option's wrapper makes the
-difference was not traced; run 45's databases are gone with the old machine.
+same overflow (138), but the figures differ from the timing repair on (run 45: setup -2.5 ps
+and hold -0.3 ps at its end, 5,538 s). With the option empty, the wrapper in
+``flow/top/global_route_pre.tcl`` calls the stock repair with the same arguments as before,
+so the difference comes from the new build machine or from an earlier stage. Which of the
+two was not traced, because run 45's databases are gone with the old machine.
 
 =================================== ======================== ========================
 Item                                Top run 45               Top run 47

@@ -112,8 +112,8 @@ run 9, top run 47, 2 h 38 min): 14 passed, 5 failed. The tile signs off. The
 top gives SIGNOFF FAIL (record, as any unrecorded build) with routing, DRC,
 LVS, IR drop, power and port skew (43.3 ps) passing, hold buffers at 7.13%,
 and the own clock-tree check at 124.4 ps of skew and 516.1 ps of insertion.
-Run 47 parts from run 45 at global route's timing repair, and the collector's
-FF hold class is back. Each miss stands in [signoff/pending](signoff/pending)
+Run 47's figures differ from run 45's from global route's timing repair on
+(the flow is the same), and the collector's FF hold class is back. Each miss stands in [signoff/pending](signoff/pending)
 under the item that sign-off's report names, so a miss in any other item
 of those groups fails its group:
 
